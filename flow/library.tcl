@@ -74,8 +74,10 @@ proc report_stage_c {file} {
   puts [format "stage C worst: slack %.3f to %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 }
 
-# Buffers added by repair join no fence. One that lands inside a fence joins
-# it, because the legalizer cannot move it out of a large fence in its reach.
+# Buffers and inverters added by repair join no fence. One that lands inside a
+# fence joins it, because the legalizer cannot move it out of a large fence in
+# its reach. Logic of the main copies that the placer left in a fence is moved
+# out by the legalizer instead.
 proc join_fences {} {
   set block [ord::get_db_block]
   set joined 0
@@ -83,7 +85,8 @@ proc join_fences {} {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        set master [[$inst getMaster] getName]
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} {
           continue
         }
         lassign [$inst getLocation] x y
@@ -94,5 +97,5 @@ proc join_fences {} {
       }
     }
   }
-  puts "fences: $joined added cells joined the fence they lie in"
+  puts "fences: $joined added buffers joined the fence they lie in"
 }

@@ -44,7 +44,11 @@ foreach number {0 1 2 3 4 5 6 7} {
 }
 
 # electrical repair and legal placement
+# Both modes hold scan_en and scan_mode constant, and repair leaves constant
+# nets alone. Their case analysis is lifted for repair, because scan_en
+# reaches every scan flop.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 global_connect
 join_fences

@@ -190,6 +190,18 @@ proc clearance {inst face} {
 }
 
 set opposite {N S S N E W W E}
+set macro_failures $failures
+foreach inst $macros {
+  foreach other $macros {
+    if {[string compare [$inst getName] [$other getName]] < 0} {
+      set a [$inst getBBox]
+      set b [$other getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        fail keepout "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
 dict for {way patterns} $way_macros {
   foreach pattern $patterns {
     set found {}
@@ -261,7 +273,9 @@ dict for {way patterns} $way_macros {
     }
   }
 }
-pass macros "[llength $macros] macros checked for quadrant, keep-outs and orientation"
+if {$failures == $macro_failures} {
+  pass macros "[llength $macros] macros in their quadrants, with channels, dout1 faces across the middle channels"
+}
 
 # fences
 dict for {name patterns} $fences {
