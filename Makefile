@@ -124,7 +124,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: bench check-duplicates check-duplicates-bad faults model ci test signoff-early
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 check-duplicates: $(FLOW)/synth.v
 	python3 tests/check_duplicates.py $(FLOW)/synth.v

@@ -66,10 +66,17 @@ module l1d_writeback_buffer (
       .gated_clk   (gated_clk[j])
     );
 
-    logic [127:0] entry_data;
+    logic [3:0][31:0] entry_data;
 
+    // Write each word through its own compare. Yosys reads a part-select
+    // write at word_index*32 as a select at a negative offset, and Verilator
+    // then takes that select as offset 0.
     always_ff @(posedge gated_clk[j]) begin
-      entry_data[word_index*32 +: 32] <= word_data;
+      for (int k = 0; k < 4; k++) begin
+        if (word_index == 2'(k)) begin
+          entry_data[k] <= word_data;
+        end
+      end
     end
 
     assign data[j] = entry_data;

@@ -29,6 +29,7 @@ module dhanbad_l1d_tb;
     logic [1:0] fast;
     logic [1:0] error;
     logic lost;
+    logic bypass;
   } request_t;
 
   // run settings
@@ -283,6 +284,7 @@ module dhanbad_l1d_tb;
     bit check;
     bit fast;
     bit was_enabled;
+    bit uncached;
     accepted_count++;
     if (show_port) begin
       $display("%0t cycle %0d accept op %0d address %h enables %b data %h tag %0d", $time, cycle, request.op, request.address,
@@ -318,6 +320,7 @@ module dhanbad_l1d_tb;
     end
 
     was_enabled = model.enable;
+    uncached = !was_enabled || request.bypass;
     if (!was_enabled && (sb.uncached_expected.size() != 0 || sb.uncached_open || uncached_loads_waiting != 0)) begin
       fail($sformatf("request accepted while an uncached access is outstanding (%0d queued, open %0d, loads %0d)",
                      sb.uncached_expected.size(), sb.uncached_open, uncached_loads_waiting));
@@ -325,12 +328,12 @@ module dhanbad_l1d_tb;
 
     case (request.op)
       OP_LOAD: begin
-        if (was_enabled) begin
+        if (!uncached) begin
           sb.note_access(request.address, 1'b0);
         end
         model.load(request.address, expected, error, check);
         fast = request.fast == FAST_YES || (request.fast == FAST_AUTO && sb.resident(request.address));
-        if (!was_enabled) begin
+        if (uncached) begin
           sb.uncached_expected.push_back(model.uncached(OP_LOAD, request.address, 4'b0000, 32'h0));
           uncached_loads_waiting++;
           fast = 1'b0;
@@ -352,16 +355,16 @@ module dhanbad_l1d_tb;
         wait_compare[tag] = check ? 32'hffff_ffff : 32'h0;
         wait_error[tag] = error;
         wait_fast[tag] = fast;
-        wait_uncached[tag] = !was_enabled;
+        wait_uncached[tag] = uncached;
         wait_cycle[tag] = cycle - 1;
         outstanding++;
       end
       OP_STORE: begin
-        if (was_enabled) begin
+        if (!uncached) begin
           sb.note_access(request.address, 1'b1, request.byte_enable != 4'b0000 && !request.lost);
         end else if (request.byte_enable != 4'b0000) begin
           sb.uncached_expected.push_back(model.uncached(OP_STORE, request.address, request.byte_enable, request.data));
-        end else begin
+        end else if (!was_enabled) begin
           sb.uncached_empty_allowed = 1'b1;
         end
         if (!request.lost) begin
@@ -650,6 +653,7 @@ module dhanbad_l1d_tb;
     request.fast = 2'(fast);
     request.error = 2'(error);
     request.lost = lost;
+    request.bypass = 1'b0;
     return request;
   endfunction
 
@@ -659,6 +663,21 @@ module dhanbad_l1d_tb;
 
   function automatic void store(logic [31:0] address, logic [3:0] byte_enable, logic [31:0] data, bit lost = 1'b0);
     requests.push_back(make_request(OP_STORE, address | 32'(random.below(4)), byte_enable, data, FAST_AUTO, ERROR_MODEL, lost));
+  endfunction
+
+  // a miss with both ways locked, which the cache turns into an uncached access
+  function automatic void load_uncached(logic [31:0] address);
+    request_t request;
+    request = make_request(OP_LOAD, address | 32'(random.below(4)), 4'(random.below(16)), random.next(), FAST_NO, ERROR_MODEL, 1'b0);
+    request.bypass = 1'b1;
+    requests.push_back(request);
+  endfunction
+
+  function automatic void store_uncached(logic [31:0] address, logic [3:0] byte_enable, logic [31:0] data);
+    request_t request;
+    request = make_request(OP_STORE, address | 32'(random.below(4)), byte_enable, data, FAST_AUTO, ERROR_MODEL, 1'b0);
+    request.bypass = 1'b1;
+    requests.push_back(request);
   endfunction
 
   function automatic void write_register(int index, logic [31:0] data);
@@ -738,8 +757,21 @@ module dhanbad_l1d_tb;
     end
   endtask
 
-  task automatic start_up();
-    reset_both(120.0);
+  // scan_mode raised and dropped inside the first reset, where both resets come from the pins
+  task automatic start_up(bit scan_pulse = 1'b0);
+    if (scan_pulse) begin
+      rst_core_n = 1'b0;
+      rst_axi_n = 1'b0;
+      #(RESET_MIN_NS / 2.0);
+      scan_mode = 1'b1;
+      #(RESET_MIN_NS);
+      scan_mode = 1'b0;
+      #(RESET_MIN_NS / 2.0);
+      rst_core_n = 1'b1;
+      rst_axi_n = 1'b1;
+    end else begin
+      reset_both(120.0);
+    end
     checks_armed = 1'b1;
     cycles(2);
     wait_ready();
@@ -1536,8 +1568,10 @@ module dhanbad_l1d_tb;
 
   task automatic test_config();
     logic [31:0] x;
+    logic [31:0] y;
     int index;
     int write_backs;
+    int fills;
     start_up();
     for (int i = 0; i < 8; i++) begin
       read_register(i);
@@ -1602,6 +1636,38 @@ module dhanbad_l1d_tb;
     write_register(REG_LOCK, 32'h0);
     settle(4);
 
+    // both ways locked: hits are served, misses go uncached
+    x = address_of('h0520, 9, 1);
+    y = address_of('h0521, 9, 2);
+    place(x, 0);
+    store(x, 4'hf, random.next());
+    settle(10);
+    fills = sb.fills_issued;
+    write_backs = sb.write_backs_issued;
+    write_register(REG_LOCK, 32'h3);
+    read_register(REG_LOCK);
+    load_uncached(y);
+    load_uncached(y ^ 32'h4);
+    load(x);
+    store_uncached(y, 4'b0110, random.next());
+    store_uncached(y ^ 32'h8, 4'b0000, random.next());
+    load(x ^ 32'h4);
+    load_uncached(y);
+    store(x, 4'b1001, random.next());
+    load_uncached(address_of('h0522, 10, 3));
+    load(x);
+    settle(10);
+    if (sb.fills_issued != fills || sb.write_backs_issued != write_backs) begin
+      fail("a miss with both ways locked made a fill or a write-back");
+    end
+    write_register(REG_LOCK, 32'h0);
+    load(y);
+    load(x, FAST_YES);
+    settle(10);
+    if (sb.fills_issued != fills + 1) begin
+      fail("a miss after the lock was lifted made no fill");
+    end
+
     // enable and disable with misses outstanding
     build_hot(8);
     build_conflict(200, 4, 4);
@@ -1632,6 +1698,36 @@ module dhanbad_l1d_tb;
     enable_cache();
     ecc_allowed = 1'b1;
     clear_status();
+
+    // the disable sweep reads a dirty line's tag in way 0 with one, then two check bits flipped
+    for (int trial = 0; trial < 2; trial++) begin
+      x = address_of('h05f0 + trial, 20 + trial);
+      place(x, 0);
+      write_register(REG_INJECT, inject_word(1'b0, 1'b1, trial == 0 ? 7'h10 : 7'h30, 0, 1'b0));
+      settle(10);
+      store(x | 32'h4, 4'hf, random.next());
+      settle(10);
+      model.inject_done(1'b1);
+      expect_ecc(0, 0, "store with an armed tag flip before a disable");
+      // an uncorrectable tag drops the line, and the store with it
+      if (trial == 1) begin
+        for (int word = 0; word < 4; word++) begin
+          model.revert(x | 32'(4 * word), sb.memory.word(x | 32'(4 * word)));
+        end
+      end
+      write_backs = sb.write_backs_issued;
+      disable_cache();
+      if (sb.write_backs_issued != write_backs + 1 - trial) begin
+        fail($sformatf("disable sweep over a tag with %0d flipped check bits made %0d write-backs", trial + 1,
+                       sb.write_backs_issued - write_backs));
+      end
+      expect_ecc(1 - trial, trial, "disable sweep over a dirty line with a flipped tag");
+      model.capture_ecc(trial == 1, 1'b1, 0, 1'b1, trial == 0 ? 7'h10 : 7'h30, x, LINE_ADDRESS);
+      check_capture();
+      clear_status();
+      sb.check_memory(1'b0, "after a disable sweep over a flipped tag");
+      enable_cache();
+    end
 
     // a data bit flipped by a drain, corrected by a load
     x = address_of('h0600, 10, 1);
@@ -1985,7 +2081,9 @@ module dhanbad_l1d_tb;
   endtask
 
   task automatic test_reset_core();
-    start_up();
+    logic [31:0] victim;
+    int empty_beats;
+    start_up(1'b1);
     enable_cache();
     build_hot(16);
     build_conflict(200, 4, 4);
@@ -2005,10 +2103,106 @@ module dhanbad_l1d_tb;
       enable_cache();
       warm(hot_lines);
     end
+
+    // a core reset while a write-back waits for wready: its last beat goes out with no strobes
+    for (int trial = 0; trial < 2; trial++) begin
+      axi_profile(100, 100, 2, 0);
+      victim = address_of('h0930 + trial, 20 + trial);
+      place(victim, 0);
+      store(victim, 4'hf, random.next());
+      store(victim | 32'hc, 4'hf, random.next());
+      settle(10);
+      empty_beats = sb.empty_beats;
+      sb.wready_percent = 0;
+      write_register(REG_LOCK, 32'h2);
+      load(address_of('h0938 + trial, 20 + trial));
+      wait_accepted();
+      while (!axi_wvalid) begin
+        @(posedge clk_axi);
+      end
+      repeat (2 + trial) @(posedge clk_axi);
+      sub_cycle_delay();
+      reset_core(RESET_MIN_NS);
+      sb.wready_percent = 100;
+      wait_ready();
+      settle(10);
+      if (sb.empty_beats != empty_beats + 1) begin
+        fail($sformatf("a write-back cut by a core reset sent %0d beats with no strobes, not 1", sb.empty_beats - empty_beats));
+      end
+      enable_cache();
+    end
     axi_normal();
     traffic(200, 50, 40, 40, 10, 20);
     settle(20);
     disable_and_check("after the core resets");
+  endtask
+
+  // an AXI reset while both write-backs, both fills and an uncached access wait for their answers,
+  // so that all five are sent again back to back
+  task automatic axi_reset_all_waiting(int trial);
+    logic [31:0] victim;
+    int set;
+    int fills;
+    int write_backs;
+    axi_profile(100, 100, 2, 0);
+    set = 210 + 4 * trial;
+    for (int i = 0; i < 2; i++) begin
+      victim = address_of('h0940 + trial, set + i);
+      place(victim, 0);
+      store(victim, 4'hf, random.next());
+      store(victim | 32'hc, 4'hf, random.next());
+    end
+    settle(10);
+
+    write_register(REG_LOCK, 32'h2);
+    sb.hold_writes = 1'b1;
+    write_backs = sb.write_backs_issued;
+    for (int i = 0; i < 2; i++) begin
+      load(address_of('h0948 + trial, set + i));
+    end
+    wait_accepted();
+    while (sb.write_backs_issued != write_backs + 2) begin
+      @(posedge clk_core);
+    end
+
+    sb.hold_reads = 1'b1;
+    fills = sb.fills_issued;
+    for (int i = 0; i < 2; i++) begin
+      load(address_of('h0950 + trial, set + 2 + i));
+    end
+    wait_accepted();
+    while (sb.fills_issued != fills + 2) begin
+      @(posedge clk_core);
+    end
+    write_register(REG_LOCK, 32'h3);
+    if (trial % 2 == 0) begin
+      store_uncached(address_of('h0958 + trial, set + 2, 1), 4'hf, random.next());
+    end else begin
+      load_uncached(address_of('h0958 + trial, set + 2, 1));
+    end
+    write_register(REG_LOCK, 32'h0);
+    wait_accepted();
+    while (!sb.uncached_open) begin
+      @(posedge clk_core);
+    end
+
+    cycles(2 + trial);
+    sub_cycle_delay();
+    rst_axi_n = 1'b0;
+    sb.hold_reads = 1'b0;
+    sb.hold_writes = 1'b0;
+    #(RESET_MIN_NS);
+    rst_axi_n = 1'b1;
+    settle(10);
+    if (sb.write_backs_issued != write_backs + 4 || sb.fills_issued != fills + 4) begin
+      fail($sformatf("after an AXI reset with every buffer waiting: %0d write-backs and %0d fills sent again, not 2 and 2",
+                     sb.write_backs_issued - write_backs - 2, sb.fills_issued - fills - 2));
+    end
+    for (int i = 0; i < 2; i++) begin
+      load(address_of('h0940 + trial, set + i, random.below(4)));
+      load(address_of('h0948 + trial, set + i, random.below(4)));
+    end
+    settle(10);
   endtask
 
   task automatic test_reset_axi();
@@ -2040,6 +2234,9 @@ module dhanbad_l1d_tb;
       settle(10);
     end
     enable_cache();
+    for (int trial = 0; trial < 4; trial++) begin
+      axi_reset_all_waiting(trial);
+    end
     axi_normal();
     traffic(200, 50, 40, 40, 10, 20);
     settle(20);

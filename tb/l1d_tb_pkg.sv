@@ -185,6 +185,7 @@ package l1d_tb_pkg;
     longint fill_finished[logic [31:0]];
     int fills_issued = 0;
     int write_backs_issued = 0;
+    int empty_beats = 0;
 
     // mode seen on AXI
     bit cached_traffic = 0;
@@ -396,6 +397,7 @@ package l1d_tb_pkg;
       end
       for (int beat = 0; beat < 2; beat++) begin
         if (burst.strobe[beat] == 8'h00 && core_reset_axi > 0 && now_axi < core_reset_axi + 400) begin
+          empty_beats++;
           continue;
         end
         if (burst.strobe[beat] != 8'hff) begin
