@@ -264,6 +264,10 @@ module dhanbad_l1d_tb;
   bit ctrl_check_due = 0;
   bit ctrl_check_disable = 0;
 
+  // lockstep fault held
+  bit mismatch_allowed = 0;
+  bit mismatch_required = 0;
+
   // ECC reports
   bit ecc_allowed = 0;
   int corr_seen = 0;
@@ -479,8 +483,12 @@ module dhanbad_l1d_tb;
       fail("core_req_ready still low 400 cycles after a core reset");
     end
 
-    if (checks_armed && sm_mismatch !== 2'b01) begin
+    if (checks_armed && sm_mismatch !== 2'b01 && !(mismatch_allowed && sm_mismatch === 2'b10)) begin
       fail($sformatf("sm_mismatch is %b", sm_mismatch));
+    end
+    if (checks_armed && mismatch_required && rst_core_n && sm_mismatch !== 2'b10 && cycle > core_release_cycle + 10) begin
+      fail($sformatf("sm_mismatch is %b %0d cycles after a core reset, with an AXI lockstep fault held", sm_mismatch,
+                     cycle - core_release_cycle));
     end
     if (checks_armed && sm_ecc_corr) begin
       corr_seen++;
@@ -1280,6 +1288,19 @@ module dhanbad_l1d_tb;
       settle(10);
     end
 
+    // six to eight loads waiting for one fill, their slots ready together
+    for (int trial = 0; trial < 3; trial++) begin
+      address = address_of('h0320 + trial, 244 + trial);
+      sb.hold_reads = 1'b1;
+      for (int i = 0; i < 8 - trial; i++) begin
+        load(address | 32'(4 * random.below(4)));
+      end
+      wait_accepted();
+      cycles(20);
+      sb.hold_reads = 1'b0;
+      settle(10);
+    end
+
     // way lock with conflict traffic
     write_register(REG_LOCK, random.chance(50) ? 32'h1 : 32'h2);
     traffic(300, 50, 20, 70, 10, 20);
@@ -1751,6 +1772,34 @@ module dhanbad_l1d_tb;
     expect_ecc(0, 0, "second load after the rewrite");
     clear_status();
 
+    // the tag rewrite after a load of a flipped tag holds the drain while ten stores fill the store
+    // buffer. a trial takes eleven entries, so the eight trials start the buffer at every entry
+    for (int line = 0; line < 3; line++) begin
+      place(address_of('h0610 + line, 24 + line), line % 2);
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      x = address_of('h0620 + trial, 28 + trial);
+      place(x, trial % 2);
+      write_register(REG_INJECT, inject_word(1'b0, 1'b1, 7'(1 << random.below(7)), 0, 1'b0));
+      store(x | 32'h4, 4'hf, random.next());
+      settle(10);
+      model.inject_done(1'b1);
+      expect_ecc(0, 0, "store with an armed tag flip");
+      load(x | 32'h4, FAST_NO);
+      for (int word = 0; word < 10; word++) begin
+        store(address_of('h0610 + word / 4, 24 + word / 4, word % 4), 4'hf, random.next());
+      end
+      settle(10);
+      expect_ecc(1, 0, "a flipped tag with ten stores behind its load");
+      load(x | 32'h4, FAST_YES);
+      for (int word = 0; word < 10; word++) begin
+        load(address_of('h0610 + word / 4, 24 + word / 4, word % 4), FAST_YES);
+      end
+      settle(10);
+      expect_ecc(0, 0, "loads after the tag rewrite and ten stores");
+    end
+    clear_status();
+
     // a check bit flipped, in way 1
     x = address_of('h0601, 11, 2);
     place(x, 1);
@@ -2205,6 +2254,47 @@ module dhanbad_l1d_tb;
     settle(10);
   endtask
 
+  // released in scan_mode, the AXI checker leaves reset with the main copy and not two cycles later.
+  // sm_mismatch must then read 2'b10 through a core reset, until an AXI reset clears it
+  task automatic axi_checker_out_of_step();
+    settle(10);
+    mismatch_allowed = 1'b1;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    mismatch_required = 1'b1;
+    #(RESET_MIN_NS / 2.0);
+    scan_mode = 1'b1;
+    #(RESET_MIN_NS);
+    rst_axi_n = 1'b1;
+    repeat (20) @(posedge clk_axi);
+    scan_mode = 1'b0;
+    #(RESET_MIN_NS / 2.0);
+    rst_core_n = 1'b1;
+    wait_ready();
+    settle(4);
+    enable_cache();
+    traffic(100, 50, 40, 40, 10, 20);
+    settle(10);
+
+    sub_cycle_delay();
+    reset_core(RESET_MIN_NS);
+    wait_ready();
+    settle(20);
+    enable_cache();
+    traffic(50, 50, 40, 40, 10, 20);
+    settle(10);
+
+    mismatch_required = 1'b0;
+    sub_cycle_delay();
+    reset_axi(RESET_MIN_NS);
+    cycles(10);
+    if (sm_mismatch !== 2'b01) begin
+      fail($sformatf("sm_mismatch is %b after an AXI reset, which clears the AXI lockstep result", sm_mismatch));
+    end
+    mismatch_allowed = 1'b0;
+    settle(10);
+  endtask
+
   task automatic test_reset_axi();
     start_up();
     enable_cache();
@@ -2238,6 +2328,7 @@ module dhanbad_l1d_tb;
       axi_reset_all_waiting(trial);
     end
     axi_normal();
+    axi_checker_out_of_step();
     traffic(200, 50, 40, 40, 10, 20);
     settle(20);
     disable_and_check("after the AXI resets");
