@@ -26,7 +26,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: FORCE flow-setup synth floorplan pdn global place report-place check-floorplan \
+.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route final gds check-floorplan \
 	check-floorplan-bad ci-place early clean-flow
 
 $(FLOW)/setup.key: FORCE
@@ -80,6 +80,57 @@ $(FLOW)/reports/place/done: $(FLOW)/report_place.key
 	done
 	touch $@
 
+LATE_LIBRARY := $(LIBRARY) flow/corners.tcl
+
+$(FLOW)/cts.key: FORCE | $(FLOW)/place.odb
+	$(call key,flow/cts.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/place.key)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.key
+	$(call RUN,cts) $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log
+	@grep '^cts:' $(FLOW)/cts.log | tail -8
+
+$(FLOW)/global_route.key: FORCE | $(FLOW)/cts.odb
+	$(call key,flow/global_route.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/cts.key)
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.key
+	$(call RUN,global_route) $(OPENROAD) flow/global_route.tcl > $(FLOW)/global_route.log
+	@grep '^global_route' $(FLOW)/global_route.log | tail -12
+
+$(FLOW)/detail_route.key: FORCE | $(FLOW)/global_route.odb
+	$(call key,flow/detail_route.tcl $(LIBRARY),,$(FLOW)/global_route.key)
+
+$(FLOW)/route.odb: $(FLOW)/detail_route.key
+	$(call RUN,detail_route) $(OPENROAD) flow/detail_route.tcl > $(FLOW)/detail_route.log
+	@grep -E 'Number of violations|Total wire length' $(FLOW)/detail_route.log | tail -3
+
+$(FLOW)/final.key: FORCE | $(FLOW)/route.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/detail_route.key)
+
+$(FLOW)/final.odb: $(FLOW)/final.key
+	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
+
+# GDS
+# KLayout finds the views by the paths in its technology file, which are
+# made absolute, so that the DEF's own folder does not matter.
+$(FLOW)/kit/klayout.lyt: $(FLOW)/setup.key
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $@ \
+		--lef-files $(abspath $(FLOW)/kit/sky130_fd_sc_hd.tlef) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		$(abspath $(wildcard $(FLOW)/kit/sky130_sram_*.lef)) \
+		--reference-dir $(abspath $(FLOW))
+
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/kit/klayout.lyt
+	$(call RUN,gds) klayout -zz -rd design_name=dhanbad_l1d -rd in_def=$(FLOW)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW)/kit/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1
+	@grep -ci warn $(FLOW)/gds.log | sed 's/^/gds: warnings /'
+
 flow-setup: $(FLOW)/kit/grade_rules.txt
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -87,6 +138,11 @@ pdn: $(FLOW)/pdn.odb
 global: $(FLOW)/global.odb
 place: $(FLOW)/place.odb
 report-place: $(FLOW)/reports/place/done
+cts: $(FLOW)/cts.odb
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 # A failed item passes here only while signoff/pending lists it.
 check-floorplan: $(FLOW)/place.odb
@@ -146,7 +202,8 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi model
 
-ci: bench faults check-duplicates check-duplicates-bad check-open-items-bad ci-place signoff-early
+ci: bench faults check-duplicates check-duplicates-bad check-open-items-bad ci-place signoff-early \
+	scan-shift-bad xcheck-bad check-sdc check-sdc-bad check-current-density-bad
 
 test: ci
 
@@ -156,3 +213,124 @@ check-open-items-bad:
 		if python3 scripts/open_items.py check_floorplan $$log; then echo "open_items passed $$log"; exit 1; fi; \
 	done
 	@echo "open_items rejects both bad logs"
+
+# own checks of the final design
+#
+# Each check is also run once on a bad input that it must reject.
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+scan-shift: $(FLOW)/final.odb
+	python3 scripts/scan_shift.py $(FLOW)/final.v $(FLOW)/scan_chains.txt --out build/scan_shift
+
+# the shift check must reject a broken chain, a clock gate that holds the shift
+# clock and a macro selected while shifting
+scan-shift-bad:
+	@mkdir -p build/scan_shift_bad
+	for name in broken_chain gate_blocked macro_selected; do \
+		if python3 scripts/scan_shift.py tests/cases/scan_shift_$$name.v tests/cases/scan_shift_chains.txt \
+			--out build/scan_shift_bad/$$name > build/scan_shift_bad/$$name.log; then \
+			echo "scan_shift passed tests/cases/scan_shift_$$name.v"; exit 1; fi; \
+	done
+	grep -q '^FAIL trace_chain5:' build/scan_shift_bad/broken_chain.log
+	grep -q '^FAIL shift_chain5:' build/scan_shift_bad/broken_chain.log
+	grep -q '^FAIL shift_chain1:' build/scan_shift_bad/gate_blocked.log
+	grep -q '^FAIL macros:' build/scan_shift_bad/macro_selected.log
+	@echo "scan_shift rejects the three bad netlists"
+
+# Icarus cannot elaborate the RTL, so only the final netlist is simulated.
+xcheck: $(FLOW)/final.odb
+	python3 scripts/xcheck.py $(FLOW)/final.v --out build/xcheck
+
+# the X check must reject a core_req_ready register without reset
+xcheck-bad:
+	@mkdir -p build/xcheck_bad
+	if python3 scripts/xcheck.py tests/cases/xcheck_unreset_ready.v --out build/xcheck_bad > build/xcheck_bad/run.log; then \
+		echo "xcheck passed tests/cases/xcheck_unreset_ready.v"; exit 1; fi
+	grep -q '^FAIL netlist: core_req_ready unknown' build/xcheck_bad/run.log
+	@echo "xcheck rejects the unreset core_req_ready"
+
+CHECKS := build/checks
+SIGNOFF_RUN := $(SIGNOFF_OUT)/full
+
+.PHONY: check-clock-slew check-clock-skew check-trunks check-sdc check-current-density \
+	check-sdc-bad check-clock-slew-bad check-clock-skew-bad check-trunks-bad check-current-density-bad
+
+check-clock-slew: $(FLOW)/final.odb
+	DB=$(FLOW)/final.odb SPEF_DIR=$(SIGNOFF_RUN)/parasitics $(OPENROAD) scripts/check_clock_slew.tcl
+
+check-clock-skew: $(FLOW)/final.odb
+	DB=$(FLOW)/final.odb SPEF_DIR=$(SIGNOFF_RUN)/parasitics $(OPENROAD) scripts/check_clock_skew.tcl
+
+check-trunks: $(FLOW)/final.odb
+	DB=$(FLOW)/final.odb $(OPENROAD) scripts/check_trunks.tcl
+
+check-sdc: $(FLOW)/place.odb
+	DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_sdc.tcl
+
+check-current-density: $(FLOW)/final.odb
+	openroad -python -exit scripts/check_current_density.py $(FLOW)/final.odb $(FLOW)/kit/sky130_fd_sc_hd.tlef \
+		$(SIGNOFF_RUN)/ir/VDD.current.csv $(SIGNOFF_RUN)/ir/VSS.current.csv
+
+# the SDC check must reject a 4% derate
+check-sdc-bad: $(FLOW)/place.odb
+	mkdir -p $(CHECKS)
+	if DB=$(FLOW)/place.odb SDC_FUNC="constraints/func.sdc constraints/dhanbad_l1d.sdc tests/cases/sdc_derate_4pct.sdc" \
+		$(OPENROAD) scripts/check_sdc.tcl > $(CHECKS)/sdc_bad.log; then echo "check_sdc passed a 4% derate"; exit 1; fi
+	grep -q '^FAIL derate func design/cell/late/clock' $(CHECKS)/sdc_bad.log
+
+# the slew check must reject a clock net behind a weak driver
+check-clock-slew-bad: $(FLOW)/cts.odb
+	mkdir -p $(CHECKS)
+	DB=$(FLOW)/cts.odb PLACE=long CELL=clkbuf_1 OUT=$(CHECKS)/clock_weak.odb $(OPENROAD) tests/cases/clock_swap.tcl
+	if DB=$(CHECKS)/clock_weak.odb $(OPENROAD) scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew_bad.log; then \
+		echo "check_clock_slew passed a weak driver"; exit 1; fi
+	grep -q '^FAIL slew clk_axi func ff_n40C_1v95' $(CHECKS)/clock_slew_bad.log
+
+# the skew check must reject a delayed leaf
+check-clock-skew-bad: $(FLOW)/cts.odb
+	mkdir -p $(CHECKS)
+	DB=$(FLOW)/cts.odb PLACE=leaf CELL=clkdlybuf4s50_2 OUT=$(CHECKS)/clock_delayed.odb $(OPENROAD) tests/cases/clock_swap.tcl
+	if DB=$(CHECKS)/clock_delayed.odb $(OPENROAD) scripts/check_clock_skew.tcl > $(CHECKS)/clock_skew_bad.log; then \
+		echo "check_clock_skew passed a delayed leaf"; exit 1; fi
+	grep -q '^FAIL skew clk_axi func ss_100C_1v60' $(CHECKS)/clock_skew_bad.log
+
+# the trunk check must reject a trunk wire on met2
+check-trunks-bad: $(FLOW)/final.odb
+	mkdir -p $(CHECKS)
+	DB=$(FLOW)/final.odb OUT=$(CHECKS)/trunk_on_met2.odb $(OPENROAD) tests/cases/trunk_on_met2.tcl
+	if DB=$(CHECKS)/trunk_on_met2.odb $(OPENROAD) scripts/check_trunks.tcl > $(CHECKS)/trunks_bad.log; then \
+		echo "check_trunks passed a met2 trunk"; exit 1; fi
+	grep -q '^FAIL trunk .*off met3/met4' $(CHECKS)/trunks_bad.log
+
+# the current check must reject segments over the derated limits
+check-current-density-bad: $(FLOW)/place.odb
+	mkdir -p $(CHECKS)
+	if openroad -python -exit scripts/check_current_density.py $(FLOW)/place.odb $(FLOW)/kit/sky130_fd_sc_hd.tlef \
+		tests/cases/current_density_over/VDD.current.csv > $(CHECKS)/current_bad.log; then \
+		echo "check_current_density passed segments over the limit"; exit 1; fi
+	grep -q '^FAIL VDD met4' $(CHECKS)/current_bad.log
+	grep -q '^FAIL VDD via4' $(CHECKS)/current_bad.log
+
+# sign-off
+#
+# The whole design is rebuilt from the sources to GDS, then the sign-off
+# command runs every check in both modes, and the own checks follow. The
+# sign-off verdict decides the exit status once the own checks have run.
+
+.PHONY: signoff own-checks check-floorplan-final
+
+check-floorplan-final: $(FLOW)/final.odb
+	PLACED_DB=$(FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_final.log || true
+	grep -E '^(pass|FAIL|note|check_floorplan)' $(FLOW)/check_floorplan_final.log || true
+	python3 scripts/open_items.py check_floorplan $(FLOW)/check_floorplan_final.log
+
+own-checks: scan-shift scan-shift-bad xcheck xcheck-bad check-clock-slew check-clock-slew-bad \
+	check-clock-skew check-clock-skew-bad check-trunks check-trunks-bad check-sdc check-sdc-bad \
+	check-current-density check-current-density-bad check-floorplan-final
+
+signoff: $(FLOW)/final.gds
+	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; echo $$? > $(SIGNOFF_OUT)/full.status
+	tail -3 $(SIGNOFF_OUT)/full.log
+	$(MAKE) -k own-checks
+	exit $$(cat $(SIGNOFF_OUT)/full.status)

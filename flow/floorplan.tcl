@@ -238,8 +238,10 @@ close $record
 
 # fences
 # The checker copies, their delay stages and the comparators are fenced apart
-# from the main copies in the south-west quadrant, sized for half density.
-set fence_density 0.5
+# from the main copies in the south-west quadrant, sized for 40% density of
+# the synthesized cells, since scan flops, the clock tree and hold buffers
+# take the density in a fence to about 60% by routing.
+set fence_density 0.4
 proc fence_members {patterns} {
   set members {}
   foreach pattern $patterns {

@@ -28,7 +28,7 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density 0.5
 foreach blockage $blockages {
   lassign $blockage x0 y0 x1 y1 soft
   set restored [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

@@ -74,7 +74,7 @@ proc report_stage_c {file} {
   puts [format "stage C worst: slack %.3f to %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 }
 
-# Buffers and inverters added by repair join no fence. One that lands inside a
+# Buffers, inverters, delay and tie cells added by repair join no fence. One that lands inside a
 # fence joins it, because the legalizer cannot move it out of a large fence in
 # its reach. Logic of the main copies that the placer left in a fence is moved
 # out by the legalizer instead.
@@ -86,7 +86,7 @@ proc join_fences {} {
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|conb)_\d+$} $master]} {
           continue
         }
         lassign [$inst getLocation] x y

@@ -43,6 +43,13 @@ foreach number {0 1 2 3 4 5 6 7} {
   $buffer setPlacementStatus PLACED
 }
 
+# tie cells
+# Synthesis shares one tie cell over loads all across the die. Each load gets
+# its own, beside it, before the wires are repaired.
+set tie_library [get_name [get_property [lindex [get_lib_cell sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+
 # electrical repair and legal placement
 # Both modes hold scan_en and scan_mode constant, and repair leaves constant
 # nets alone. Their case analysis is lifted for repair, because scan_en
@@ -51,8 +58,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 global_connect
+write_db $flow_dir/place_repaired.odb
 join_fences
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Tie cells get no padding, although conb_1 beside some cells can break
+# npc.2. With a tie beside each load, padding them stops the legalizer with
+# signal 11 in PlacementDRC::checkPadding.
 detailed_placement
 check_placement -verbose
 

@@ -150,8 +150,10 @@ proc scan_stitch {chains strip} {
     dict lappend members $clock $inst
   }
 
-  # Synchronizer first stages (D from another domain, a port or a tie) must
-  # not end a chain, and each is followed by the register it feeds.
+  # Synchronizer first stages (D from another domain, an asynchronous port or
+  # a tie) must not end a chain, and each is followed by the register it feeds.
+  # The core and AXI ports are synchronous to their own clocks.
+  set port_clocks {core_* clk_core axi_* clk_axi}
   set follower {}
   set followed {}
   set no_end {}
@@ -159,7 +161,14 @@ proc scan_stitch {chains strip} {
     foreach inst [dict get $members $clock] {
       lassign [net_source [[$inst findITerm D] getNet]] kind source
       set first 0
-      if {$kind eq "port" || $kind eq "none"} {
+      if {$kind eq "port"} {
+        set first 1
+        foreach {pattern port_clock} $port_clocks {
+          if {[string match $pattern $source] && $port_clock eq $clock} {
+            set first 0
+          }
+        }
+      } elseif {$kind eq "none"} {
         set first 1
       } elseif {[string match *conb* [[$source getMaster] getName]]} {
         set first 1

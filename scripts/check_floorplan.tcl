@@ -429,9 +429,12 @@ dict for {clock numbers} $chain_numbers {
       fail chains "chain $number on $clock holds $foreign registers of another clock"
     }
     set last [lindex $chain end]
+    # The core and AXI ports are synchronous to their own clocks.
     lassign [net_source [[$last findITerm D] getNet]] kind source
-    if {$kind ne "inst" || [string match *conb* [[$source getMaster] getName]] \
-      || ([is_scan_flop $source] && [clock_domain $source] ne $clock)} {
+    set synchronous_port [expr {$kind eq "port" && ([string match core_* $source] && $clock eq "clk_core" \
+      || [string match axi_* $source] && $clock eq "clk_axi")}]
+    if {!$synchronous_port && ($kind ne "inst" || [string match *conb* [[$source getMaster] getName]] \
+      || ([is_scan_flop $source] && [clock_domain $source] ne $clock))} {
       fail chains "chain $number ends on a synchronizer's first stage, [$last getName]"
     }
     dict lappend lengths $clock [llength $chain]

@@ -34,6 +34,23 @@ lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
 reason = "the SRAM views' 0.04 ns input transition limit is below what any sky130_fd_sc_hd driver gives at ss_100C_1v60; the pins are held to the SDC's max transition"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_*.read_state", "u_fifo_*.write_state", "u_cross_axi_main.down", "u_cross_core_main.down", "u_sync_axi_down.q", "u_sync_core_down.q", "u_compare_axi.fail_rail", "u_compare_axi.pass_rail"]
+reason = "Gray pointers of the crossing FIFOs, the reset handshake levels and the AXI comparator's two-rail result, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_*.g_entry[*].entry_word"]
+reason = "FIFO words are written a cycle before the write pointer that announces them, and the reader selects a word by its own read pointer only once the synchronized write pointer shows it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

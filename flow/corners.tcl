@@ -1,0 +1,87 @@
+# Procedures of the stages after placement, which time both corners.
+
+proc read_corner_views {} {
+  global tech_lef cell_lef macro_lefs slow_lib fast_lib macro_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner fast $fast_lib
+  foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+proc set_layer_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}
+
+# The clock network, traced from the clock ports through buffers, inverters
+# and the clock pins of clock gates. A trunk net drives only those, a leaf net
+# drives registers or macros. Without through_gates, the tree stops at the
+# clock gates, which then count as sinks.
+proc clock_network {ports {through_gates 1}} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set trunks {}
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set trunk 1
+    set next {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      } elseif {$through_gates && [regexp {__s?dlclkp_\d+$} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend next [[$inst findITerm GCLK] getNet]
+      } else {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    } else {
+      lappend leaves $net
+    }
+    foreach net $next {
+      if {$net ne "NULL" && [lsearch -exact $trunks $net] < 0 && [lsearch -exact $leaves $net] < 0} {
+        lappend pending $net
+      }
+    }
+  }
+  return [list $trunks $leaves]
+}
+
+proc report_corner_slack {label} {
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_axi} {
+      foreach delay {max min} {
+        set paths [find_timing_paths -corner $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 1]
+        set slack none
+        if {[llength $paths]} {
+          set slack [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        puts "$label: $corner $clock [expr {$delay eq "max" ? "setup" : "hold"}] $slack"
+      }
+    }
+  }
+}

@@ -1,0 +1,71 @@
+source flow/common.tcl
+source flow/library.tcl
+source flow/scan.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+read_corner_views
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use $dont_use
+
+# clock trunks
+# Trunk nets take double width and spacing on met3 and met4. Leaf nets from
+# the last buffers to the registers route as signals.
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+lassign [clock_network {clk_core clk_axi}] trunks leaves
+foreach net $trunks {
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "global_route: [llength $trunks] trunk nets with clock_trunk, [llength $leaves] leaf nets"
+
+# global routing
+# Part of met1 is left to pin access and part of met2 to the vias that reach
+# met3, so that detailed routing finds room in the cell rows.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+pin_access
+# Most overflow sits in gcells of no capacity at macro and port pins, which
+# no rerouting frees, so the iterations are few. What is left is reported in
+# the final congestion table and in congestion.rpt, and detailed routing is
+# judged on it.
+global_route -congestion_iterations 3 -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
+write_db $flow_dir/global_route_first.odb
+estimate_parasitics -global_routing
+report_corner_slack "global_route before repair"
+
+# repair with the routes' parasitics
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+
+# antennas
+# The SRAM inputs carry the gate area that the grade rules added to their
+# views, so nets into them are repaired too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# decap and filler cells
+# Decaps go in before detailed routing, because added afterwards they can
+# break spacing to wires.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 3
+report_corner_slack "global_route"
+write_db $flow_dir/global_route.odb
