@@ -120,8 +120,11 @@ Findings on the plan
        channel sized at half the met2 and met4 tracks, and the arrangement is
        fixed inside the 46% outline.
      - floorplan run (net count and width of each channel in
-       ``floorplan_channels.txt``), global routing
-     - net counts recorded, global-route overflow not yet run
+       ``floorplan_channels.txt``), global routing of run ``route_first_pass``
+     - net counts recorded. Global routing leaves 8,149 overflowed gcell edges
+       at 29% usage, most at the south-edge AXI pins and beside the notch
+       corner rather than in the macro channels (runs/route_first_pass.rst).
+       Open
    * - 10
      - The plan gave stage C 4 ns. The falling edge, derated macro delay, wire,
        uncertainty, scan-flop setup and clock derate leave 3.4 ns, and 2.8 ns if
@@ -131,10 +134,11 @@ Findings on the plan
        later than the stage-C registers, and the budget is restated in the
        specification.
      - stage-C report of the placement run, clock arrival report after clock
-       tree synthesis
-     - fails at the first placement with -0.682 ns on ``clk_core``, the worst
-       path running from the west arm into the drain syndrome. Clock tree not
-       yet run
+       tree synthesis (``scripts/check_clock_skew.tcl``)
+     - stage C passes at placement with +0.235 ns in run ``route_first_pass``
+       (+0.325 ns in ``place_first_pass``). After the tree the far macro clock
+       pins arrive last, up to 5.12 ns against 3.36 ns, so the rule that macro
+       clocks come no later than the stage-C registers is not met. Open
 
 Second reading
 --------------

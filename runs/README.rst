@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow or of the bench that decided something. WNS and
 TNS are setup figures at the slow corner (ss, 1.60 V, 100 C) in mode ``func``,
-with OCV, the aging derates, uncertainty and scan flops in, on placement
-parasitics with ideal clocks. Hold, overflow and DRC need a clock tree and
-routing, and no run has reached them yet.
+with OCV, the aging derates, uncertainty and scan flops in, at the last stage
+the row reached: placement parasitics with ideal clocks at placement, placement
+parasitics with the built trees after clock tree synthesis, and the global
+routes after global routing. Hold is the worst of both corners.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,25 @@ routing, and no run has reached them yet.
      - 
      - 12 of 12 runs pass, throughput 100%, latency 4
      - bench_first_pass.rst
+   * - ``cts_first_pass``
+     - 37d9406 flow on the ``place_first_pass`` database
+     - clock trees; global route stopped
+     - -0.071
+     - +1.232
+     - 
+     - +0.010 (fast)
+     - not converged after 14 iterations
+     - not run
+     - 1,170 hold buffers
+     - cts_first_pass.rst
+   * - ``route_first_pass``
+     - 93e4639 RTL, 9d99802 flow and later edits
+     - global route; detailed route not finished
+     - -2.786 (global route)
+     - +0.553 (global route)
+     - 
+     - -0.069 (fast, global route)
+     - 8,149 (29.33% usage)
+     - not run
+     - 49,802 cells synthesized, S 2777.6 um, 46.88% placed
+     - route_first_pass.rst

@@ -7,10 +7,10 @@ duplicated and compared two cycles later, and the eight SRAM macros are
 protected by SEC-DED codes. It is implemented as one flat block on sky130hd with
 an L-shaped outline.
 
-![placed design](runs/place_first_pass.png)
+The block is not signed off. The picture is the placed design of run
+`place_first_pass` (runs/); the routed design has no picture yet.
 
-The picture is the placed design of run `place_first_pass` (see runs/). It is not
-routed and the block is not signed off.
+![placed design](runs/place_first_pass.png)
 
 ## Documents
 
@@ -27,10 +27,11 @@ routed and the block is not signed off.
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 makes every sign-off check), Yosys with its built-in `read_slang`, OpenROAD,
-Verilator, Python 3 with the `klayout` module (`$PYTHON_EXE`), GNU make and Tcl,
-with `PDK_ROOT` holding sky130A (with sky130_fd_sc_hd and sky130_sram_macros)
-and `FLOW_HOME` the OpenROAD flow scripts, whose platform files are read but not
-copied. `make model` also needs Debian's `rumur`, which it installs when missing.
+Verilator, Icarus Verilog, KLayout, Python 3 with the `klayout` module
+(`$PYTHON_EXE`), GNU make and Tcl, with `PDK_ROOT` holding sky130A (with
+sky130_fd_sc_hd and sky130_sram_macros) and `FLOW_HOME` the OpenROAD flow
+scripts, whose platform files and KLayout scripts are read but not copied.
+`make model` also needs Debian's `rumur`, which it installs when missing.
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Test command
@@ -38,65 +39,110 @@ copied. `make model` also needs Debian's `rumur`, which it installs when missing
     make ci
 
 This is what `.ci/run` calls. It runs the sign-off command's lock, design,
-bench and mutants checks, the lockstep fault runs (`tests/run_faults.sh`), the
-netlist check that both copies of every crossing FIFO and synchronizer survive
-synthesis, the flow from synthesis through placement with its timing reports,
-the floorplan and scan check (`scripts/check_floorplan.tcl`) together with a bad
-input that it must reject, and `signoff run --early` on the placed database.
-A failed item of the project's own checks passes only while signoff/pending
-lists it (`scripts/open_items.py`). On a clean checkout it takes about 40
-minutes, most of it in global placement. Other targets:
+bench, coverage and mutants checks, the lockstep fault runs
+(`tests/run_faults.sh`), the netlist check that both copies of every crossing
+FIFO and synchronizer survive synthesis, the flow from synthesis through
+placement with its timing reports, the floorplan and scan check
+(`scripts/check_floorplan.tcl`), the SDC check (`scripts/check_sdc.tcl`),
+`signoff run --early` on the placed database, and the bad inputs that the own
+checks must reject. A failed item of the project's own checks passes only while
+signoff/pending lists it (`scripts/open_items.py`). On a clean checkout it takes
+about 43 minutes, most of it in global placement.
 
 | target | what it does |
 |---|---|
-| `make bench` | the sign-off command's lock, design, bench and mutants checks |
+| `make bench` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
+| `make cts`, `global-route`, `route`, `final`, `gds` | the later stages, each from the saved database of the one before |
+| `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
 | `make faults` | the lockstep fault runs |
 
+Each stage keeps a key, the hash of its inputs' content, and runs again only
+when that changes.
+
+## Own checks
+
+`make signoff` runs these after the sign-off command. Each has a bad input in
+tests/cases/ that it must reject.
+
+| script | checks |
+|---|---|
+| scripts/scan_shift.py | a shift through all eight chains of the final netlist in Icarus |
+| scripts/xcheck.py | no control output unknown after reset, four-state, on the final netlist (Icarus cannot elaborate the RTL, so the RTL is not simulated) |
+| scripts/check_clock_slew.tcl | slew at every clock-tree pin, each mode and corner, against 0.5 ns |
+| scripts/check_clock_skew.tcl | register and macro clock skew in each domain against 0.6 ns |
+| scripts/check_trunks.tcl | trunk nets on met3 and met4 with the double-width rule |
+| scripts/check_sdc.tcl | derates, uncertainties and transition limits of the SDC |
+| scripts/check_current_density.py | grid current density from the sign-off currents against the derated limits |
+| scripts/check_floorplan.tcl | utilization over the L, keep-outs, pin sides, macro orientation, chains, layers |
+
 ## State
 
-The figures below come from commit eb32c96 unless a row says otherwise.
+The figures below come from run `route_first_pass` (RTL of commit 93e4639, flow
+of commit 9d99802 with the global-route edits of the commit that adds runs/route_first_pass.rst) unless a row says otherwise. Bench figures come from
+commit 77f6364.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | hit throughput | 100% | 100% | bench `workload` |
 | load latency, hit or buffer-served | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 36,000 | 50,102 at `MISS_DEPTH` 2 | `place_first_pass` synthesis; runs/miss_depth.rst for the depth |
-| utilization over the L | 46% | 46.04% at floorplan, 46.75% placed | `place_first_pass` |
-| die side S | about 2.62 mm | 2.778 mm | `place_first_pass` |
-| setup slack, clk_core, slow corner, placed, ideal clocks | at least 0 | -0.123 ns | `place_first_pass` |
-| setup slack, clk_axi, slow corner, placed, ideal clocks | at least 0 | +3.974 ns | `place_first_pass` |
-| scan | 8 chains, no chain across domains | 4 x 2,743 on clk_core, 4 x 510 on clk_axi | `place_first_pass` |
+| coverage | 90% of lines and branches | 99.86% lines, 98.33% branches | `make bench` at 77f6364 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` at 77f6364 |
+| cells | about 36,000 | 49,802 at `MISS_DEPTH` 2 | synthesis; runs/miss_depth.rst for the depth |
+| die side S | about 2.62 mm | 2.7776 mm | floorplan |
+| utilization over the L | 46% | 46.04% at floorplan, 46.88% placed | placement |
+| setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -1.019 ns (7.6%) | placement |
+| setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.001 ns | placement |
+| setup, clk_core, slow, after the tree | at least 0 | -0.280 ns | clock-tree stage |
+| setup, clk_core, slow, global routes | at least 0 | -2.786 ns | global-route stage |
+| setup, clk_axi, slow, global routes | at least 0 | +0.553 ns | global-route stage |
+| hold, fast, global routes | at least 0 | -0.069 ns clk_core, +0.048 ns clk_axi | global-route stage |
+| clock skew in a domain | at most 0.6 ns | clk_core 1.768 ns slow, 0.679 ns fast; clk_axi 0.296 / 0.147 ns | `check_clock_skew` after the tree |
+| clock-tree slew | at most 0.5 ns | 0.452 ns clk_core, 0.400 ns clk_axi (slow) | `check_clock_slew` after the tree |
+| global-route overflow | none | 8,149 gcell edges at 29.33% usage | global-route stage |
+| detailed routing, DRC, LVS, antennas, sign-off timing | no violation | not yet run to completion | see Open |
+| scan | 8 chains, none across domains, balanced | 4 x 2,743/2,744 on clk_core, 4 x 510/511 on clk_axi | placement |
+| crossings | every crossing listed | 5 of 5 items pass | sign-off `crossings` on the first tree database (scratch run) |
 
 Closed:
 - The full RTL at size, with both lockstep pairs, the four crossing FIFOs built
   twice, reset handshakes, clock gates and macro wrappers.
 - The testbench: all twelve runs pass on the RTL, with the throughput and latency
-  goals met.
-- Both protocol models pass with every fix in place, and each fix removed gives
-  a counterexample that is kept as a case in tests/cases/.
-- The flow through placement on the L floorplan, with placed timing within 5% of
-  the core period at the slow corner.
+  goals met. Coverage and mutants pass their bars and run in CI. The one
+  surviving mutant (`valid[4]` stuck at 1 in the response slot's send
+  condition) changes no output, because a slot's ready implies its valid.
+- Gate-level simulation of the synthesized netlist: 12 of 12 runs pass from
+  three random starts and from all ones (sign-off `gatesim`, files.synth part;
+  the final-netlist part needs the routed database).
+- Both protocol models pass with every fix in place.
+- The flow through placement on the L floorplan, and the clock-tree, routing,
+  final and GDS stages as scripts with saved databases.
+- The own sign-off scripts, each seen to fail on its bad input.
 
 Open:
-- Mutants: the bench fails with no mutant on the RTL as Yosys reads it (a
-  write-back carries zeros), so no mutant has been judged. The write-back
-  buffer's gated-clock storage is suspected of a simulation race. This stands in
-  signoff/pending.
-- Fences: 1 main-copy gate lies inside the core checker's fence and 7 inside the
-  AXI checker's after legalization (`scripts/check_floorplan.tcl`, item
-  `fences`). This stands in signoff/pending.
-- Gate-level simulation from a random start is expected to fail: with one seed
-  the AXI-side output registers on gated clocks disagree between the lockstep
-  copies after reset. Not yet run by the sign-off command.
-- Clock trees, routing, GDS, the full sign-off in both modes, coverage, and the
-  project's own scripts for slew, skew, trunks and current density. Nothing past
-  placement has been run.
-- Global-route overflow in the macro channels (design-review finding 9) has not
-  been measured.
-- The cell count is 39% above the planned 36,000 at the smallest miss-buffer
+- Not signed off: `make signoff` has not yet completed. Detailed routing of run `route_first_pass` had not finished when these figures were written, so no routed database, GDS or full sign-off run exists yet, and the routing-side own checks (trunks, current density, scan shift and X check on the final netlist, slew and skew on extracted parasitics) have not run on a final design.
+- Setup: -2.786 ns on clk_core at the slow corner on the global routes, on
+  clock-gate enables whose gates are clocked up to 2.9 ns before the
+  registers that launch them; timing repair on global-route parasitics did not
+  progress (runs/route_first_pass.rst). Placement alone is at -1.019 ns, over
+  the 5% that was reached at commit eb32c96 (-0.123 ns) before the placement was
+  spread for routing.
+- Clock skew on clk_core: the SRAM clock pins lie up to 1.5 mm from the nearest
+  register, and the macros arrive both first and last (1.768 ns at the slow
+  corner). The clocking rule that macro clocks come no later than the stage-C
+  registers is not met.
+- Global-route overflow of 8,149, most of it in gcells of no capacity at the
+  south-edge AXI pins and beside the notch corner (design-review finding 9).
+- conb_1 tie cells are not padded, because the legalizer crashes on the padding
+  once ties are split per load; npc.2 beside them is left to DRC.
+- Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
+  only.
+- The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
+- CI takes about 43 minutes on a clean checkout, 32 of them in timing-driven
+  global placement, over the 20-minute aim.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
+
