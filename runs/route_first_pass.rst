@@ -159,13 +159,33 @@ launch them. ``repair_timing`` on the global-route parasitics made no move in
 17 minutes on 2,006 failing endpoints and was stopped, so this stage now
 repairs only slew and capacitance.
 
+Own checks on the tree database
+-------------------------------
+
+The netlist written from the tree database (hold buffers and tree in, before
+routing) was run through the two simulation checks. ``scan_shift.py`` traced
+all eight chains as listed (13,015 scan flops, no other flip-flop) and got the
+pattern back after exactly each chain's length, with no SRAM access during
+shift::
+
+   pass shift_chain7: pattern back after exactly 511 shifts, 2490 bits compared
+   scan_shift: all passed
+
+``xcheck.py`` found every control output known at every falling edge of 600
+``clk_core`` and 400 ``clk_axi`` cycles after reset, ``sm_mismatch`` 01 at the
+end. Neither has run on a final netlist.
+
 Detailed route
 --------------
 
 The incremental global route after electrical repair ran on one thread for 18
 minutes without finishing and was stopped. The stage now routes the repaired
-nets again from scratch. Detailed routing had not finished when this record
-was written.
+nets again from scratch, which took about 4 minutes and left 8,177 overflowed
+edges. Antenna repair then found 2,220 violations and 1,663 after its first
+diodes, and its own incremental route stalled in the same way, on one thread
+for over 20 minutes. Detailed routing was never reached in this session. The
+antenna step needs the same treatment as the repair step (or fewer iterations)
+before the next run.
 
 Not run
 -------

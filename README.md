@@ -105,6 +105,8 @@ commit 77f6364.
 | detailed routing, DRC, LVS, antennas, sign-off timing | no violation | not yet run to completion | see Open |
 | scan | 8 chains, none across domains, balanced | 4 x 2,743/2,744 on clk_core, 4 x 510/511 on clk_axi | placement |
 | crossings | every crossing listed | 5 of 5 items pass | sign-off `crossings` on the first tree database (scratch run) |
+| scan shift | every chain shifts | 8 of 8 chains, lengths as listed | `scan_shift.py` on the tree database's netlist |
+| control outputs after reset | none unknown | all 11 known | `xcheck.py` on the tree database's netlist |
 
 Closed:
 - The full RTL at size, with both lockstep pairs, the four crossing FIFOs built
@@ -117,12 +119,23 @@ Closed:
   three random starts and from all ones (sign-off `gatesim`, files.synth part;
   the final-netlist part needs the routed database).
 - Both protocol models pass with every fix in place.
-- The flow through placement on the L floorplan, and the clock-tree, routing,
-  final and GDS stages as scripts with saved databases.
-- The own sign-off scripts, each seen to fail on its bad input.
+- The flow through placement on the L floorplan, and the clock-tree and
+  global-route stages, with saved databases. The detailed-route, final and GDS
+  stages are written but have not yet run.
+- The own sign-off scripts. The scan shift, X check, SDC, current-density and
+  floorplan checks fail on their bad inputs in CI or in `make ci`'s targets;
+  the slew and skew checks failed on their bad inputs in a development run on
+  the tree database; the trunk check has failed only on a hand-made met2 wire,
+  since no routed database exists yet.
 
 Open:
-- Not signed off: `make signoff` has not yet completed. Detailed routing of run `route_first_pass` had not finished when these figures were written, so no routed database, GDS or full sign-off run exists yet, and the routing-side own checks (trunks, current density, scan shift and X check on the final netlist, slew and skew on extracted parasitics) have not run on a final design.
+- Not signed off: `make signoff` has not yet completed. In run
+  `route_first_pass` the global-route stage stalled in the incremental routes
+  of antenna repair (single-threaded, over 20 minutes), so detailed routing,
+  the final database, GDS and the full sign-off run were never reached. The
+  routing-side own checks (trunks, current density, slew and skew on extracted
+  parasitics) have not run on a routed design. Scan shift and the X check pass
+  on the netlist of the tree database, not yet on a final netlist.
 - Setup: -2.786 ns on clk_core at the slow corner on the global routes, on
   clock-gate enables whose gates are clocked up to 2.9 ns before the
   registers that launch them; timing repair on global-route parasitics did not
