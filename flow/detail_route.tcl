@@ -6,5 +6,5 @@ read_design_views
 read_db $flow_dir/global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
 write_db $flow_dir/route.odb
