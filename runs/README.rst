@@ -79,12 +79,12 @@ routes after global routing. Hold is the worst of both corners.
      - cts_first_pass.rst
    * - ``route_first_pass``
      - 93e4639 RTL, 9d99802 flow and later edits
-     - global route; detailed route not finished
+     - global route; detailed route iteration 0 on the unrepaired routes
      - -2.786 (global route)
      - +0.553 (global route)
      - 
      - -0.069 (fast, global route)
      - 8,149 (29.33% usage)
-     - not run
+     - 85,984 after iteration 0 (stopped)
      - 49,802 cells synthesized, S 2777.6 um, 46.88% placed
      - route_first_pass.rst

@@ -183,14 +183,35 @@ minutes without finishing and was stopped. The stage now routes the repaired
 nets again from scratch, which took about 4 minutes and left 8,177 overflowed
 edges. Antenna repair then found 2,220 violations and 1,663 after its first
 diodes, and its own incremental route stalled in the same way, on one thread
-for over 20 minutes. Detailed routing was never reached in this session. The
-antenna step needs the same treatment as the repair step (or fewer iterations)
-before the next run.
+for over 20 minutes. The antenna step needs the same treatment as the repair
+step (or fewer iterations) before the next run.
+
+To judge routability meanwhile, detailed routing was started on the database
+saved right after the first global route (no electrical repair, no antenna
+diodes, decap and filler cells in, the trunk rule set), 8 threads. The first
+``detailed_route`` stopped at once on flags that this OpenROAD no longer takes::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+and ``flow/detail_route.tcl`` now relies on ``set_routing_layers``. Iteration 0
+took 25 minutes and ended with 85,984 violations::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0   8158      0   3523      0   4699      0   2274
+   Recheck            154      0   5280      0   2827      0   1853      0    814
+   Short                0      8  30224     49   9610    107  10317    172   5452
+
+Shorts on met1 dominate, as they do where global routing overflowed. The run
+was stopped in iteration 1 at the end of the session. This many violations
+after iteration 0 does not point to a clean route from this placement: the
+overflow at the AXI pins and beside the notch corner has to be removed at
+placement (pin spreading along the south edge, the checker fence position,
+blockages at the channel mouths) before the next detailed route.
 
 Not run
 -------
 
-Detailed routing, the final database, GDS, ``make signoff`` and the own checks
+A complete detailed route, the final database, GDS, ``make signoff`` and the own checks
 that need a routed design or its extracted parasitics (trunks, current
 density, scan shift and X check on the final netlist, slew and skew on
 extracted parasitics).

@@ -102,7 +102,8 @@ commit 77f6364.
 | clock skew in a domain | at most 0.6 ns | clk_core 1.768 ns slow, 0.679 ns fast; clk_axi 0.296 / 0.147 ns | `check_clock_skew` after the tree |
 | clock-tree slew | at most 0.5 ns | 0.452 ns clk_core, 0.400 ns clk_axi (slow) | `check_clock_slew` after the tree |
 | global-route overflow | none | 8,149 gcell edges at 29.33% usage | global-route stage |
-| detailed routing, DRC, LVS, antennas, sign-off timing | no violation | not yet run to completion | see Open |
+| detailed routing | no violation | 85,984 router violations after iteration 0, stopped (probe on the unrepaired global routes) | `route_first_pass` |
+| DRC, LVS, antennas, sign-off timing | no violation | not run | see Open |
 | scan | 8 chains, none across domains, balanced | 4 x 2,743/2,744 on clk_core, 4 x 510/511 on clk_axi | placement |
 | crossings | every crossing listed | 5 of 5 items pass | sign-off `crossings` on the first tree database (scratch run) |
 | scan shift | every chain shifts | 8 of 8 chains, lengths as listed | `scan_shift.py` on the tree database's netlist |
@@ -131,8 +132,11 @@ Closed:
 Open:
 - Not signed off: `make signoff` has not yet completed. In run
   `route_first_pass` the global-route stage stalled in the incremental routes
-  of antenna repair (single-threaded, over 20 minutes), so detailed routing,
-  the final database, GDS and the full sign-off run were never reached. The
+  of antenna repair (single-threaded, over 20 minutes), so a complete detailed
+  route, the final database, GDS and the full sign-off run were never reached.
+  A detailed-route probe on the first global routes left 85,984 violations
+  after iteration 0, mostly met1 shorts, so the placement must lose its
+  overflow before routing is tried again. The
   routing-side own checks (trunks, current density, slew and skew on extracted
   parasitics) have not run on a routed design. Scan shift and the X check pass
   on the netlist of the tree database, not yet on a final netlist.
