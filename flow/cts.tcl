@@ -41,37 +41,128 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates sized up to sdlclkp_4"
 
+# clock gates split by location
+# A gate drives its whole entry, spread over up to 500 um, so the subtree
+# behind it was two or three levels deep and the gate was clocked up to
+# 2.9 ns ahead of the registers that drive its enable. Each gate is copied,
+# with the same inputs, until every copy drives at most 20 registers that lie
+# together, and the copy is placed among them.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated getITerms] {
+    if {[$term getInst] ne $gate} {
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  set groups [split_sinks $sinks 20]
+  set number 0
+  foreach members [lrange $groups 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$number"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_copy$number"]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign $sink term x y
+      $term disconnect
+      $term connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $copy
+    }
+    incr copies
+  }
+  if {$number > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink [lindex $groups 0] {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $copies clock gate copies added"
+
+# The gates are taken off the clock as well and hung on the register tree
+# after it is built, one level above a leaf, so that a gate and its registers
+# take the place of a leaf buffer and its registers. Given to the tree
+# builder, the gates formed a tree of their own three levels deep against
+# five for the registers.
+set gate_clocks {}
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] eq $gate_master} {
+    set term [$gate findITerm CLK]
+    lappend gate_clocks [list $term [clock_domain $gate]]
+    $term disconnect
+  }
+}
+
 # clock trees
 # Dummy loads are left out, because they could not be legalized.
+set roots {}
+foreach port {clk_core clk_axi} {
+  set buffer [[lindex [net_loads [port_net $port]] 0] getInst]
+  lappend roots [[[$buffer findITerm X] getNet] getName]
+}
 repair_clock_inverters
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets $roots -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 
-# nearest ungated leaf of clk_core, by the distance from the pin to its registers
-lassign [clock_network clk_core 0] trunks leaves
-foreach entry $macro_clocks {
-  lassign $entry term root
+# macro and gate clock pins on the register tree
+# Each pin goes on the leaf whose register lies nearest, and one level higher
+# for every 450 um to that register, since the buffered wire to the pin takes
+# about as long as one level for that length.
+proc hang_on_tree {term sinks extra} {
   lassign [$term getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach net $leaves {
-    foreach sink [net_loads $net] {
-      if {![regexp {__s?df} [[[$sink getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [$sink getAvgXY] found sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach sink $sinks {
+    lassign $sink sx sy net
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  # two levels above that leaf, since the buffered wire to the pin takes
-  # about as long as two tree levels
   set net $best
-  foreach level {1 2} {
+  set levels [expr {min(4, $extra + round([um $best_distance] / 450.0))}]
+  for {set level 0} {$level < $levels} {incr level} {
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       break
@@ -79,8 +170,36 @@ foreach entry $macro_clocks {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   $term connect $net
-  puts [format "cts: [[$term getInst] getName]/[[$term getMTerm] getName] on %s above leaf %s, %.1f um from its nearest sink" [$net getName] [$best getName] [um $best_distance]]
+  return [format "%s/%s on %s, %d levels above leaf %s, %.1f um from its nearest register" \
+    [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $level [$best getName] [um $best_distance]]
 }
+
+foreach port {clk_core clk_axi} {
+  set register_sinks($port) {}
+  lassign [clock_network $port 0] trunks leaves
+  foreach net $leaves {
+    foreach sink [net_loads $net] {
+      if {[regexp {__s?df} [[[$sink getInst] getMaster] getName]]} {
+        lassign [$sink getAvgXY] found x y
+        lappend register_sinks($port) [list $x $y $net]
+      }
+    }
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry term root
+  puts "cts: [hang_on_tree $term $register_sinks(clk_core) 0]"
+}
+set hung 0
+foreach entry $gate_clocks {
+  lassign $entry term port
+  set placed [hang_on_tree $term $register_sinks($port) 1]
+  if {[incr hung] <= 5} {
+    puts "cts: $placed"
+  }
+}
+puts "cts: $hung clock gates hung on the register tree"
+
 # clock port buffers
 # The port buffers that placement put on the clock inputs are too weak for
 # the wire to the root of the tree (1.7 ns at the slow corner in a buf_2).
@@ -96,6 +215,7 @@ foreach port {clk_core clk_axi} {
 # long clock wires
 # Each SRAM clock pin lies on the far side of its macro, up to 1.5 mm from
 # the nearest register, so its wire is buffered.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
 write_db $flow_dir/cts_tree.odb
 
@@ -120,7 +240,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Gate cloning is left out, because a clone of main-copy logic can land in a
+# checker fence, where it may not be legalized.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

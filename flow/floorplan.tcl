@@ -124,7 +124,63 @@ proc place_at {inst orient x y} {
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
+  snap_to_gcells $inst [expr {$orient in {R90 R270 MXR90 MYR90}}]
   $inst setPlacementStatus FIRM
+}
+
+# Global routing sees a pin on a macro face only in the gcell that holds the
+# pin's centre. Where the macro reaches more than about a micron into the gcell
+# outside its face, that gcell has no capacity left, and every net to the face
+# overflows. Each macro is moved by up to 15 sites and 3 rows so that its faces,
+# weighted by pin count, reach 0.55 to 1.6 um into the gcell outside.
+set gcell 6.9
+proc edge_depth {edge face} {
+  global gcell
+  if {$face in {S W}} {
+    set edge [expr {-$edge}]
+  }
+  set depth [expr {fmod($edge, $gcell)}]
+  if {$depth < 0} {
+    set depth [expr {$depth + $gcell}]
+  }
+  return $depth
+}
+
+proc snap_cost {inst dx dy faces} {
+  set box [$inst getBBox]
+  set edges [dict create \
+    W [expr {[um [$box xMin]] + $dx}] E [expr {[um [$box xMax]] + $dx}] \
+    S [expr {[um [$box yMin]] + $dy}] N [expr {[um [$box yMax]] + $dy}]]
+  set cost 0.0
+  dict for {face pins} $faces {
+    set depth [edge_depth [dict get $edges $face] $face]
+    if {$depth < 0.55 || $depth > 1.6} {
+      set cost [expr {$cost + $pins * (1.0 + abs($depth - 0.8))}]
+    }
+  }
+  return $cost
+}
+
+proc snap_to_gcells {inst turned} {
+  set faces [face_nets $inst]
+  set rows [expr {$turned ? 0 : 3}]
+  set best {}
+  for {set column -15} {$column <= 15} {incr column} {
+    for {set row -$rows} {$row <= $rows} {incr row} {
+      set dx [expr {$column * 0.46}]
+      set dy [expr {$row * 2.72}]
+      set cost [snap_cost $inst $dx $dy $faces]
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$best eq {} || $cost < [lindex $best 0] \
+          || ($cost == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $cost $distance $dx $dy]
+      }
+    }
+  }
+  lassign $best cost distance dx dy
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [dbu $dx]}] [expr {$y + [dbu $dy]}]
+  return $cost
 }
 
 proc width {inst} {
@@ -234,6 +290,13 @@ place_at $b_west MX [expr {$east - [width $b_east] - $gap - [width $b_west]}] [e
 puts $record [format "way 1: south %d nets %.0f um, middle %d nets %.0f um (has %.0f), notch side %d nets %.0f um, east %d nets %.0f um, between columns %d nets %.0f um" \
   $south_nets [channel $south_nets] $middle_nets [channel $middle_nets] $middle $notch_nets [channel $notch_nets] \
   $east_nets [channel $east_nets] $gap_nets $gap]
+foreach inst [list $a_top $a_bottom $b_top $b_bottom $a_east $a_west $b_east $b_west] {
+  set box [$inst getBBox]
+  puts $record [format "%s %s: pins %s, depth into the outer gcell W %.2f E %.2f S %.2f N %.2f um" \
+    [$inst getName] [$inst getOrient] [face_nets $inst] \
+    [edge_depth [um [$box xMin]] W] [edge_depth [um [$box xMax]] E] \
+    [edge_depth [um [$box yMin]] S] [edge_depth [um [$box yMax]] N]]
+}
 close $record
 
 # fences

@@ -27,8 +27,12 @@ foreach blockage [$block getBlockages] {
   lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
   odb::dbBlockage_destroy $blockage
 }
+# At a density of 0.5 the main logic packed into the corner between both
+# macro groups, where every bus meets, to 55 to 60% after the tree and
+# repair, and global routing overflowed there. Routability-driven placement
+# spreads cells out of the places that its congestion estimate marks.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.5
+global_placement -timing_driven -routability_driven -density 0.45
 foreach blockage $blockages {
   lassign $blockage x0 y0 x1 y1 soft
   set restored [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

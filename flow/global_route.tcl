@@ -21,11 +21,9 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 pin_access
-# Most overflow sits in gcells of no capacity at macro and port pins, which
-# no rerouting frees, so the iterations are few. What is left is reported in
-# the final congestion table and in congestion.rpt, and detailed routing is
-# judged on it.
-global_route -congestion_iterations 3 -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
+# What overflow is left is reported in the final congestion table and in
+# congestion.rpt, and detailed routing is judged on it.
+global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
 write_db $flow_dir/global_route_first.odb
 estimate_parasitics -global_routing
 report_corner_slack "global_route before repair"
@@ -39,12 +37,14 @@ report_corner_slack "global_route before repair"
 repair_design
 join_fences
 detailed_placement
-global_route -congestion_iterations 3 -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion -verbose
+global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion -verbose
 
 # antennas
 # The SRAM inputs carry the gate area that the grade rules added to their
-# views, so nets into them are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# views, so nets into them are repaired too. Without -allow_congestion the
+# incremental route after the diodes tried to clear the overflow and ran
+# single-threaded for over 20 minutes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # decap and filler cells
