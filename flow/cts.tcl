@@ -114,6 +114,28 @@ foreach gate [$block getInsts] {
     $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
   }
 }
+# clock port buffers beside their pins
+# Placement left the clk_axi port buffer far enough from its pin for 0.63 ns
+# of slew at its input. Every buffer between a clock pin and the tree root is
+# moved to the pin and legalized there.
+set core [$block getCoreArea]
+foreach port {clk_core clk_axi} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [dbu 10], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [dbu 10], ([$box yMin] + [$box yMax]) / 2))}]
+  set net [port_net $port]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set buffer [[lindex $loads 0] getInst]
+    $buffer setLocation $x $y
+    puts "cts: [$buffer getName] moved beside $port"
+    set net [[$buffer findITerm X] getNet]
+  }
+}
+
 global_connect
 detailed_placement
 puts "cts: $copies clock gate copies added"
@@ -149,29 +171,36 @@ clock_tree_synthesis -clk_nets $roots -root_buf sky130_fd_sc_hd__clkbuf_16 \
 # for every 450 um to that register, since the buffered wire to the pin takes
 # about as long as one level for that length.
 proc hang_on_tree {term sinks extra} {
+  global hung_pins
   lassign [$term getAvgXY] found x y
-  set best ""
-  set best_distance 0
+  set nearest [dict create]
   foreach sink $sinks {
     lassign $sink sx sy net
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {![dict exists $nearest $net] || $distance < [dict get $nearest $net]} {
+      dict set nearest $net $distance
     }
   }
-  set net $best
-  set levels [expr {min(4, $extra + round([um $best_distance] / 450.0))}]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+  # at most three hung pins on one tree net, since a net that took every gate
+  # of a buffer's entries reached 0.75 ns of slew
+  foreach {leaf distance} [lsort -stride 2 -index 1 -integer [dict get $nearest]] {
+    set net $leaf
+    set levels [expr {min(4, $extra + round([um $distance] / 450.0))}]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![info exists hung_pins($net)] || $hung_pins($net) < 3} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
+  incr hung_pins($net)
   $term connect $net
   return [format "%s/%s on %s, %d levels above leaf %s, %.1f um from its nearest register" \
-    [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $level [$best getName] [um $best_distance]]
+    [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $level [$leaf getName] [um $distance]]
 }
 
 foreach port {clk_core clk_axi} {

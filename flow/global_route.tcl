@@ -20,24 +20,27 @@ set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
+
+# repair ahead of the routes
+# Global routes came out longer than the placement estimate, and long nets on
+# weak buffers then lost up to 4 ns at the slow corner. Repair on the routes'
+# own parasitics is impractical here, since every change reroutes its nets on
+# one thread (repair_design had not finished a first pass after 15 minutes).
+# It runs on placement parasitics instead, with margins that stand for the
+# longer routes, before the design is routed.
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 1.0 -repair_tns 100 -skip_gate_cloning
+join_fences
+detailed_placement
 pin_access
+
 # What overflow is left is reported in the final congestion table and in
 # congestion.rpt, and detailed routing is judged on it.
 global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
 write_db $flow_dir/global_route_first.odb
 estimate_parasitics -global_routing
-report_corner_slack "global_route before repair"
-
-# repair with the routes' parasitics
-# Only electrical repair runs here. Timing repair on these parasitics made no
-# move in 17 minutes on 2,006 failing endpoints, so setup and hold are
-# repaired after the tree and measured here.
-# The repaired nets are routed again from scratch, because the incremental
-# route ran single-threaded for 18 minutes without finishing.
-repair_design
-join_fences
-detailed_placement
-global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion -verbose
+report_corner_slack "global_route before antennas"
 
 # antennas
 # The SRAM inputs carry the gate area that the grade rules added to their

@@ -31,6 +31,16 @@ setattr -mod -set keep_hierarchy 1 l1d_async_fifo* l1d_sync*
 set fifo_copies [count_cells l1d_async_fifo*]
 set synchronizers [count_cells l1d_sync*]
 
+# arrays as registers
+# Arrays are mapped to registers word by word before synthesis, because the
+# memory passes widened the eight response slots into one 256-bit word, whose
+# bits then no longer carried the RTL's register names.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
 synth -top $design -flatten -extra-map +/choices/kogge-stone.v -run begin:fine
 synth -top $design -flatten -extra-map +/choices/kogge-stone.v -run fine:check

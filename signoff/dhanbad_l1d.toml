@@ -34,6 +34,17 @@ lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
 reason = "the SRAM views' 0.04 ns input transition limit is below what any sky130_fd_sc_hd driver gives at ss_100C_1v60; the pins are held to the SDC's max transition"
 
+# AXI fields that the block never varies
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_awburst", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arsize[1]", "axi_arsize[2]", "axi_awsize[1]", "axi_awsize[2]"]
+reason = "every burst is INCR, a line is 2 beats and an uncached access 1 beat, so the length is 0 or 1, and the size is 4 or 8 bytes (2 or 3)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every AXI address is word-aligned: lines are 16-byte aligned and uncached accesses are 32-bit words"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
