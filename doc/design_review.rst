@@ -120,11 +120,14 @@ Findings on the plan
        channel sized at half the met2 and met4 tracks, and the arrangement is
        fixed inside the 46% outline.
      - floorplan run (net count and width of each channel in
-       ``floorplan_channels.txt``), global routing of run ``route_first_pass``
-     - net counts recorded. Global routing leaves 8,149 overflowed gcell edges
-       at 29% usage, most at the south-edge AXI pins and beside the notch
-       corner rather than in the macro channels (runs/route_first_pass.rst).
-       Open
+       ``floorplan_channels.txt``), global routing of runs ``route_first_pass``
+       and ``route_second_pass``
+     - net counts recorded. Global routing left 8,149 overflowed gcell edges
+       in run ``route_first_pass``, not in the macro channels but in the
+       main logic packed beside the notch corner and in gcells that the macros
+       filled. With macro faces aligned to the gcells and routability-driven
+       placement, run ``route_second_pass`` leaves 84 at 32% usage
+       (runs/route_second_pass.rst)
    * - 10
      - The plan gave stage C 4 ns. The falling edge, derated macro delay, wire,
        uncertainty, scan-flop setup and clock derate leave 3.4 ns, and 2.8 ns if

@@ -43,11 +43,12 @@ estimate_parasitics -global_routing
 report_corner_slack "global_route before antennas"
 
 # antennas
-# The SRAM inputs carry the gate area that the grade rules added to their
-# views, so nets into them are repaired too. Without -allow_congestion the
-# incremental route after the diodes tried to clear the overflow and ran
-# single-threaded for over 20 minutes.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+# Only jumpers are used. With diodes, 2,319 violating nets took 5,558 diodes
+# and the repair's own legalization then failed on 527 of them, inside the
+# checker fences and out of them alike, which stopped the stage. The SRAM
+# inputs carry the gate area that the grade rules added to their views, so
+# nets into them are repaired too.
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # decap and filler cells
