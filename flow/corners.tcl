@@ -16,13 +16,9 @@ proc read_corner_views {} {
   }
 }
 
-# Signal wires are estimated as met3 after placement. Global routes put long
-# nets on met3 and met4, and on a sample of 77 globally routed nets the met2
-# estimate came out 22% under the routes' wire capacitance in total, the met3
-# estimate 7% over.
 proc set_layer_parasitics {} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  set_wire_rc -signal -layer met3
+  set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
 }
 

@@ -1,12 +1,15 @@
 source flow/common.tcl
 source flow/library.tcl
-set_thread_count $threads
+# Detailed routing runs alone and takes most of the run, so it gets 14 threads.
+set_thread_count 14
 
 read_design_views
 read_db $flow_dir/global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
+# The router stops after iteration 6, so that a run that does not converge
+# still ends within the hour with a database whose violations are reported.
+detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1 -droute_end_iter 6
 
 # antennas left by the routes
 # Diodes are not inserted after routing either, since their legalization
