@@ -88,3 +88,36 @@ routes after global routing. Hold is the worst of both corners.
      - 85,984 after iteration 0 (stopped)
      - 49,802 cells synthesized, S 2777.6 um, 46.88% placed
      - route_first_pass.rst
+   * - ``signoff_trial``
+     - b6cf510 on the ``route_first_pass`` global routes
+     - detailed route stopped after iteration 1, final, GDS, full sign-off run
+     - -4.724 (sign-off)
+     - 
+     - 
+     - -0.050 (fast, sign-off)
+     - 
+     - 49,541 router violations (route stopped by design)
+     - 
+     - signoff_trial.rst
+   * - ``route_second_pass``
+     - 93e4639 RTL, b6cf510 synthesis, 3ff7ee5 placement and tree, 41e537d later stages
+     - GDS and full sign-off run
+     - -5.023 (global route)
+     - +1.800 (global route)
+     - 
+     - -0.049 (fast, global route)
+     - 84 (32.06% usage)
+     - 482 router violations after iteration 6
+     - 49,802 cells synthesized, S 2777.6 um
+     - route_second_pass.rst
+   * - met3 estimate copy
+     - e34ff1c with the met3 estimate
+     - global route, stopped
+     - -11.384 (global route)
+     - -1.379 (global route)
+     - 
+     - -0.158 (fast, global route)
+     - 9,693 (38.39% usage)
+     - not run
+     - 49,890 cells synthesized
+     - route_second_pass.rst

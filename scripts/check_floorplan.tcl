@@ -295,7 +295,7 @@ dict for {name patterns} $fences {
   set added 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match *tapvpwrvgnd* $master]} {
+    if {[[$inst getMaster] isBlock] || [regexp {__(tapvpwrvgnd|fill|decap)_} $master]} {
       continue
     }
     set member 0

@@ -1,0 +1,198 @@
+route_second_pass
+=================
+
+The second run from placement to GDS, on the RTL of commit 93e4639 and the
+flow of commit 3ff7ee5 with the global-route and detailed-route edits that
+this record names. It set out to remove the global-route overflow of run
+``route_first_pass`` at placement and to take the design through detailed
+routing and the whole sign-off run. Figures are at the slow corner (ss,
+1.60 V, 100 C) in mode ``func`` unless a line says otherwise.
+
+Overflow
+--------
+
+The overflow map of run ``route_first_pass``, drawn from its congestion report,
+put 16% of the overflowed edges in gcells of no capacity and the rest in one
+block of the south-west quadrant, x 900 to 1,400 um and y 1,000 to 1,350 um,
+mostly on vertical edges. That block held the main copies at 55 to 60% cell
+density after the tree and repair, in the corner where the buses of both
+macro groups meet, while the south-west corner of the die stayed empty at a
+global placement density of 0.5. The zero-capacity gcells lay along macro
+faces, at the west face of ``u_tag_w1`` and the south-west corner of
+``u_tag_w0``. Their macros reached 2.3 um into the gcell outside the face
+(0.8 um routes in the closing notes of the sign-off tool).
+
+Two changes went into this run:
+
+- Every macro is moved by up to 15 sites and 3 rows so that its faces, weighted
+  by pin count, reach 0.55 to 1.6 um into the gcell outside
+  (``floorplan_channels.txt`` lists each face). Faces with few pins on a macro
+  whose size is not near a multiple of 6.9 um stay deeper, for example the
+  33-pin west face of ``u_tag_w0`` at 2.76 um.
+- Global placement is routability-driven at a density of 0.45. Its inflation
+  reached 9.3% of the cell area in the first routability iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of
+     - iterations
+     - overflow
+     - usage
+   * - ``route_first_pass``, tree database
+     - 3
+     - 7,772
+     - 29.29%
+   * - this run, placed database
+     - 3
+     - 808 (163 edges in zero-capacity gcells)
+     - 30.03%
+   * - this run, tree database
+     - 20
+     - 83
+     - 31.99%
+   * - this run, after repair ahead of routing
+     - 20
+     - 84
+     - 32.06%
+
+The cells now spread over the whole south-west quadrant at 35 to 50%. What
+overflow is left sits along the east and north edges of the ``core_checker``
+fence and at the south-west corner of ``u_tag_w0``. Global placement took
+37 minutes (2,238 s) against 27 to 32 before.
+
+Placement and clock trees
+-------------------------
+
+Placed setup with ideal clocks fell to -1.451 ns on clk_core (TNS -60.2 ns),
+from -1.019 ns, with the longer wires of the spread placement; clk_axi is at
++4.188 ns and stage C at +0.223 ns.
+
+The clock-tree stage copies each clock gate until every copy drives at most
+20 registers that lie together (62 gates became 244) and hangs the gates and
+the SRAM clock pins on the register tree by distance. Tried first on the
+placement of run ``route_first_pass``, a copied gate with a tree of its own
+behind it was still clocked 2.7 ns ahead of its registers, because the tree
+builder puts gates on a tree of three levels against five for registers. Taken
+off the clock while the tree is built and hung one level above the nearest
+register leaf, the worst gate enable path lost 0.9 ns to the clock instead of
+2.9 ns, and setup after repair on that placement came to -0.032 ns against
+-0.280 ns. On this run's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - setup (ns)
+     - hold (ns)
+   * - slow
+     - clk_core
+     - -0.187
+     - +0.180
+   * - slow
+     - clk_axi
+     - +2.431
+     - +0.254
+   * - fast
+     - clk_core
+     - +3.584
+     - +0.050
+   * - fast
+     - clk_axi
+     - +7.135
+     - +0.055
+
+``check_clock_skew`` on placement parasitics: clk_core 1.748 ns slow and
+0.692 ns fast, clk_axi 0.674 ns slow and 0.258 ns fast, all over 0.6 ns but
+clk_axi fast. The latest clk_core pins are now FIFO registers behind gates
+(5.771 ns) and the earliest a checker-copy register (4.023 ns); the SRAM pins
+are no longer at either end. ``check_clock_slew`` found 219 clk_core pins over
+0.5 ns at the slow corner (worst 0.749 ns), all on gate copies that were hung
+five to a net, and 41 on clk_axi, the worst at the port buffer's input
+(0.633 ns), which placement had left far from its pin. The flow now takes no
+more than three hung pins on one net and moves the clock port buffers to
+their pins; this run does not have either change.
+
+Global route
+------------
+
+On the global routes setup fell to -4.285 ns on clk_core (clk_axi +1.483 ns,
+fast hold -0.001 ns). The worst paths run through long nets on weak drivers,
+0.25 to 0.47 pF on ``buf_2`` and ``buf_4`` with slews of 1.7 to 2.6 ns. The
+stage's ``repair_design`` on global-route parasitics did not finish its first
+pass in 15 minutes, because every change reroutes its nets on one thread, and
+was stopped. The stage now repairs on placement parasitics ahead of routing,
+with 30% slew and capacitance margins and a 1.0 ns setup margin. That gave
+-5.020 ns on the routes all the same. A sample of 77 routed nets showed why:
+their global-route wire capacitance was 22% above the met2 estimate that the
+placement repairs had used, and 7% below a met3 estimate. The stages after
+placement now estimate signal wires as met3; this run predates that change.
+
+Antenna repair with diodes found 2,319 violating nets, inserted 5,558 diodes
+and left 354 after three iterations, and then its own legalization failed on
+527 of the diodes and stopped the stage::
+
+   [INFO DPL-0034] Detailed placement failed on the following 527 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+It failed the same way with the fences opened to other cells, so the stage now
+repairs antennas with jumpers only, and what is left after detailed routing is
+reported, not repaired.
+
+A met3 wire estimate
+--------------------
+
+The same sample suggested estimating signal wires as met3 in the stages after
+placement, and that was tried on a second copy of the flow: the RTL and
+synthesis of commit e34ff1c (arrays mapped word by word, 49,890 cells), the
+same placement settings, and the met3 estimate in the tree and global-route
+stages. The tree stage then inserted 1,997 repair buffers against 465 and
+ended at -2.249 ns, and the global-route stage resized 3,728 cells for slew
+and 3,326 more for setup. The routes overflowed on 9,693 gcell edges at 38.39%
+usage, and setup fell to -11.384 ns on clk_core at the slow corner and
+-3.492 ns at the fast one. That copy was stopped, and the stages after
+placement estimate signal wires as met2 again. The cause of the much larger
+loss was not found: a 77-net sample is small, and the added area alone does
+not explain a loss at the fast corner.
+
+Detailed route
+--------------
+
+Detailed routing of the jumper-repaired global routes ran on 14 threads and
+stopped after iteration 6, as the stage now does, in 49 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 58,356
+     - 27,908
+     - 26,793
+     - 4,414
+     - 1,096
+     - 651
+     - 482
+
+::
+
+   Viol/Layer        met1   met3   met4
+   Metal Spacing       47     50    105
+   NS Metal             0      0    220
+   Short               38      7     15
+
+Iteration 0 had 58,356 violations, against 85,984 on the unrepaired global
+routes of run ``route_first_pass``, 21,620 of them met1 shorts. After routing,
+1,164 nets break the antenna rules (``check_antennas``). A second
+``detailed_route`` on the saved routes, meant to go on from iteration 6, raised
+the count to 1,855 in its iteration 0 and held it there for two more
+iterations, so it was stopped and the routes of iteration 6 went on to the
+final stage, GDS and sign-off.
