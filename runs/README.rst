@@ -102,12 +102,12 @@ routes after global routing. Hold is the worst of both corners.
    * - ``route_second_pass``
      - 93e4639 RTL, b6cf510 synthesis, 3ff7ee5 placement and tree, 41e537d later stages
      - GDS and full sign-off run
-     - -5.023 (global route)
+     - -6.724 (sign-off)
      - +1.800 (global route)
-     - 
-     - -0.049 (fast, global route)
+     - -4,135 (sign-off, all clocks)
+     - -0.103 (slow, sign-off)
      - 84 (32.06% usage)
-     - 482 router violations after iteration 6
+     - 482 router violations after iteration 6; DRC not finished at the time of the record
      - 49,802 cells synthesized, S 2777.6 um
      - route_second_pass.rst
    * - met3 estimate copy

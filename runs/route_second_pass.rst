@@ -196,3 +196,86 @@ routes of run ``route_first_pass``, 21,620 of them met1 shorts. After routing,
 the count to 1,855 in its iteration 0 and held it there for two more
 iterations, so it was stopped and the routes of iteration 6 went on to the
 final stage, GDS and sign-off.
+
+Sign-off
+--------
+
+The final stage and the GDS stream took about a minute each, and
+``signoff run --record`` with 8 jobs ran every other check in 36 minutes;
+the DRC deck was 64% through its rules after 43 minutes when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure
+     - passes, with the 26 constant AXI outputs listed
+   * - bench, gatesim, equiv, crossings, coverage, mutants
+     - pass (gatesim 24 of 24 on the final netlist, crossings 5 of 5)
+   * - grid, IR, power, placement, macros, corners, sdc, constrained, exceptions
+     - pass (IR static with ideal supplies at the met5 pins)
+   * - slack
+     - setup -6.724 ns at ss (2,692 of 26,660 endpoints), hold -0.103 ns at ss
+       (18 endpoints), -0.076 ns at tt and -0.040 ns at ff
+   * - electrical
+     - 4,384 pins over 1 ns of slew at ss, worst 5.42 ns behind a 994 fF net;
+       113 over capacitance
+   * - clocks
+     - port skew 1.22 ns at ss; clock slew at tt 467 ps against 150 ps on
+       3,794 pins
+   * - antenna
+     - 1,164 nets
+   * - routing
+     - 457 markers in 7 rules, most at the met4 pins of the turned way-0
+       macros, and 10 shorts
+   * - rtl
+     - 152 response-slot registers not paired (the widened array of this
+       run's synthesis)
+   * - lvs
+     - 10 shorts; ports, devices, opens and the SRAM edges pass
+   * - drc
+     - not finished when this record was written
+
+The worst setup path runs from the checker copy's sequencer state to the
+write-back line select, through a ``sdfstp_4`` output with 0.40 pF and an
+``a21oi_4`` with 0.25 pF, the same kind of long net on a weak driver that the
+global routes showed.
+
+The own checks on the final database and the sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan_shift.py``
+     - pass: 8 chains traced as listed, pattern back after each chain's length,
+       no SRAM access while shifting (3,000 cycles in 227 s)
+   * - ``xcheck.py``
+     - pass: 11 control outputs known after reset
+   * - ``check_sdc.tcl``
+     - pass
+   * - ``check_floorplan.tcl``
+     - pass, once filler and decap cells are left out of the fence count
+   * - ``check_clock_skew.tcl``
+     - fail: clk_core 1.692 ns slow, 0.632 ns fast; clk_axi 0.765 ns slow
+   * - ``check_clock_slew.tcl``
+     - fail: 855 clk_core pins over 0.5 ns at ss (worst 0.794 ns), 39 clk_axi
+       pins (worst 0.580 ns); the fast corner passes
+   * - ``check_trunks.tcl``
+     - fail: the rule is right on all 151 trunk nets, but 149 have wires on
+       met1 or met2 away from their pins
+   * - ``check_current_density.py``
+     - fail: via4 up to 349% (VDD) and 305% (VSS) beside the way-1 SRAMs;
+       met1 to met5 and the lower vias pass
+   * - bad inputs
+     - ``check_trunks``, ``check_clock_slew`` and ``check_clock_skew`` reject
+       their bad databases made from this run's final and tree databases
+
+Every miss stands in signoff/pending with its figure. Next: route the current
+synthesis and tree stage, turn the way-0 macros so that their met4 pins face
+north or south, hold trunks to met3 and met4 in detailed routing, add a hold
+and slew ECO stage on the routed database, and register the enables of the
+deepest control paths in the RTL.

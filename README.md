@@ -7,10 +7,11 @@ duplicated and compared two cycles later, and the eight SRAM macros are
 protected by SEC-DED codes. It is implemented as one flat block on sky130hd with
 an L-shaped outline.
 
-The block is not signed off. The picture is the placed design of run
-`place_first_pass` (runs/); the routed design has no picture yet.
+The block is not signed off. The picture is the routed design of run
+`route_second_pass` (runs/), whose detailed route was stopped with violations
+left.
 
-![placed design](runs/place_first_pass.png)
+![routed design](runs/route_second_pass.png)
 
 ## Documents
 
@@ -46,8 +47,8 @@ placement with its timing reports, the floorplan and scan check
 (`scripts/check_floorplan.tcl`), the SDC check (`scripts/check_sdc.tcl`),
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
-signoff/pending lists it (`scripts/open_items.py`). On a clean checkout it takes
-about 43 minutes, most of it in global placement.
+signoff/pending lists it (`scripts/open_items.py`). On a clean checkout it took
+49 minutes at commit e34ff1c, 34 of them in global placement.
 
 | target | what it does |
 |---|---|
@@ -80,9 +81,14 @@ tests/cases/ that it must reject.
 
 ## State
 
-The figures below come from run `route_first_pass` (RTL of commit 93e4639, flow
-of commit 9d99802 with the global-route edits of the commit that adds runs/route_first_pass.rst) unless a row says otherwise. Bench figures come from
-commit 77f6364.
+The layout figures below come from run `route_second_pass`: RTL of commit
+93e4639 synthesized by the flow of commit b6cf510 (49,802 cells), the
+clock-tree stage of commit 3ff7ee5, and every other stage as at commit
+41e537d. The synthesis of the current commit maps arrays word by word
+(commit e34ff1c, 49,890 cells), and the clock-tree stage bounds the pins hung
+on each clock net and moves the clock port buffers to their pins; neither has
+been run beyond placement and a trial of the tree stage. Bench figures come
+from commit 77f6364.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,24 +96,36 @@ commit 77f6364.
 | load latency, hit or buffer-served | at most 4 cycles | 4 cycles | bench `workload` |
 | coverage | 90% of lines and branches | 99.86% lines, 98.33% branches | `make bench` at 77f6364 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` at 77f6364 |
-| cells | about 36,000 | 49,802 at `MISS_DEPTH` 2 | synthesis; runs/miss_depth.rst for the depth |
+| cells | about 36,000 | 49,802 at `MISS_DEPTH` 2 (49,890 at e34ff1c) | synthesis; runs/miss_depth.rst for the depth |
 | die side S | about 2.62 mm | 2.7776 mm | floorplan |
-| utilization over the L | 46% | 46.04% at floorplan, 46.88% placed | placement |
-| setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -1.019 ns (7.6%) | placement |
-| setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.001 ns | placement |
-| setup, clk_core, slow, after the tree | at least 0 | -0.280 ns | clock-tree stage |
-| setup, clk_core, slow, global routes | at least 0 | -2.786 ns | global-route stage |
-| setup, clk_axi, slow, global routes | at least 0 | +0.553 ns | global-route stage |
-| hold, fast, global routes | at least 0 | -0.069 ns clk_core, +0.048 ns clk_axi | global-route stage |
-| clock skew in a domain | at most 0.6 ns | clk_core 1.768 ns slow, 0.679 ns fast; clk_axi 0.296 / 0.147 ns | `check_clock_skew` after the tree |
-| clock-tree slew | at most 0.5 ns | 0.452 ns clk_core, 0.400 ns clk_axi (slow) | `check_clock_slew` after the tree |
-| global-route overflow | none | 8,149 gcell edges at 29.33% usage | global-route stage |
-| detailed routing | no violation | 85,984 router violations after iteration 0, stopped (probe on the unrepaired global routes) | `route_first_pass` |
-| DRC, LVS, antennas, sign-off timing | no violation | not run | see Open |
+| utilization over the L | 46% | 46.04% at floorplan | floorplan |
+| setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -1.451 ns (10.9%); -1.429 ns at e34ff1c | placement |
+| setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.188 ns | placement |
+| setup, clk_core, slow, after the tree | at least 0 | -0.187 ns | clock-tree stage |
+| hold after the tree | at least 0 | +0.180 / +0.254 ns slow, +0.050 / +0.055 ns fast (clk_core / clk_axi) | clock-tree stage |
+| setup, clk_core, slow, global routes | at least 0 | -5.023 ns | global-route stage |
+| setup, clk_axi, slow, global routes | at least 0 | +1.800 ns | global-route stage |
+| hold, fast, global routes | at least 0 | -0.049 ns clk_core, -0.005 ns clk_axi | global-route stage |
+| clock skew in a domain | at most 0.6 ns | clk_core 1.748 ns slow, 0.692 ns fast; clk_axi 0.674 / 0.258 ns | `check_clock_skew` after the tree, placement parasitics |
+| clock-tree slew | at most 0.5 ns | 219 clk_core pins over (worst 0.749 ns), 41 clk_axi pins (worst 0.633 ns), slow corner | `check_clock_slew` after the tree, placement parasitics |
+| global-route overflow | none | 84 gcell edges at 32.06% usage | global-route stage |
+| antennas after global routing | none | 1,612 nets, after 1,007 jumpers | global-route stage |
+| detailed routing | no violation | 482 router violations after iteration 6, where the stage stops | detailed-route stage |
+| sign-off setup, slow, extracted | at least 0 | -6.724 ns, 2,692 of 26,660 endpoints | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | -0.103 ns slow, -0.076 ns typical, -0.040 ns fast | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 4,384 pins over 1 ns at ss (worst 5.42 ns), 113 over capacitance | sign-off `electrical` |
+| clock skew in a domain, extracted | at most 0.6 ns | clk_core 1.692 ns slow, 0.632 ns fast; clk_axi 0.765 / 0.275 ns | `check_clock_skew` on the sign-off parasitics |
+| clock-tree slew, extracted | at most 0.5 ns | 855 clk_core pins over (worst 0.794 ns), 39 clk_axi pins (worst 0.580 ns), slow corner | `check_clock_slew` on the sign-off parasitics |
+| trunks on met3 and met4, double rule | every trunk | rule right on 151 trunk nets, 149 of them with wires on met1 or met2 | `check_trunks` |
+| antennas after routing | none | 1,164 nets | sign-off `antenna` |
+| router check | no marker | 457 markers in 7 rules, 10 shorts | sign-off `routing` |
+| DRC | no marker | not finished when this was written: the deck was 64% through its rules after 43 minutes | sign-off `drc` |
+| LVS | clean | 10 shorts, everything else passes | sign-off `lvs` |
+| grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 305% (VSS) beside the SRAMs of way 1 | `check_current_density` on the sign-off currents |
+| IR drop, power | 5% drop | pass (static, ideal supplies at the met5 pins) | sign-off `ir`, `power` |
+| scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
+| RTL against the netlist | every register paired | 152 response-slot registers not paired (widened array; fixed in synthesis at e34ff1c, not routed) | sign-off `rtl` |
 | scan | 8 chains, none across domains, balanced | 4 x 2,743/2,744 on clk_core, 4 x 510/511 on clk_axi | placement |
-| crossings | every crossing listed | 5 of 5 items pass | sign-off `crossings` on the first tree database (scratch run) |
-| scan shift | every chain shifts | 8 of 8 chains, lengths as listed | `scan_shift.py` on the tree database's netlist |
-| control outputs after reset | none unknown | all 11 known | `xcheck.py` on the tree database's netlist |
 
 Closed:
 - The full RTL at size, with both lockstep pairs, the four crossing FIFOs built
@@ -116,50 +134,66 @@ Closed:
   goals met. Coverage and mutants pass their bars and run in CI. The one
   surviving mutant (`valid[4]` stuck at 1 in the response slot's send
   condition) changes no output, because a slot's ready implies its valid.
-- Gate-level simulation of the synthesized netlist: 12 of 12 runs pass from
-  three random starts and from all ones (sign-off `gatesim`, files.synth part;
-  the final-netlist part needs the routed database).
 - Both protocol models pass with every fix in place.
-- The flow through placement on the L floorplan, and the clock-tree and
-  global-route stages, with saved databases. The detailed-route, final and GDS
-  stages are written but have not yet run.
-- The own sign-off scripts. The scan shift, X check, SDC, current-density and
-  floorplan checks fail on their bad inputs in CI or in `make ci`'s targets;
-  the slew and skew checks failed on their bad inputs in a development run on
-  the tree database; the trunk check has failed only on a hand-made met2 wire,
-  since no routed database exists yet.
+- On the routed design of run `route_second_pass`, sign-off `gatesim` (24 of
+  24), `equiv`, `crossings` (5 of 5), `structure`, `grid`, `ir`, `power`,
+  `placement`, `macros`, `sdc`, `constrained` and `exceptions` pass, and so do
+  the scan shift through all eight chains, the X check, the SDC check and the
+  floorplan check.
+- The flow from synthesis to GDS as scripts with saved databases and content
+  keys, and `make signoff`. Run `route_second_pass` went through every stage and
+  the whole sign-off run.
+- Global-route overflow: 84 edges, down from 8,149 (design-review finding 9),
+  after aligning macro faces with the gcells and placing for routability.
+- Scan: eight chains stitched by location, balanced within each domain, none
+  across domains.
+- The own sign-off scripts, each with a bad input that it rejects.
 
 Open:
-- Not signed off: `make signoff` has not yet completed. In run
-  `route_first_pass` the global-route stage stalled in the incremental routes
-  of antenna repair (single-threaded, over 20 minutes), so a complete detailed
-  route, the final database, GDS and the full sign-off run were never reached.
-  A detailed-route probe on the first global routes left 85,984 violations
-  after iteration 0, mostly met1 shorts, so the placement must lose its
-  overflow before routing is tried again. The
-  routing-side own checks (trunks, current density, slew and skew on extracted
-  parasitics) have not run on a routed design. Scan shift and the X check pass
-  on the netlist of the tree database, not yet on a final netlist.
-- Setup: -2.786 ns on clk_core at the slow corner on the global routes, on
-  clock-gate enables whose gates are clocked up to 2.9 ns before the
-  registers that launch them; timing repair on global-route parasitics did not
-  progress (runs/route_first_pass.rst). Placement alone is at -1.019 ns, over
-  the 5% that was reached at commit eb32c96 (-0.123 ns) before the placement was
-  spread for routing.
-- Clock skew on clk_core: the SRAM clock pins lie up to 1.5 mm from the nearest
-  register, and the macros arrive both first and last (1.768 ns at the slow
-  corner). The clocking rule that macro clocks come no later than the stage-C
-  registers is not met.
-- Global-route overflow of 8,149, most of it in gcells of no capacity at the
-  south-edge AXI pins and beside the notch corner (design-review finding 9).
+- Not signed off. The sign-off run of `route_second_pass` (`signoff run
+  --record`, 8 jobs) had failed antenna, electrical, slack, clocks, routing,
+  rtl and lvs when this was written, with DRC still running. Every known miss
+  stands in signoff/pending with its figure. The RTL is not frozen.
+- Setup: -6.724 ns at the slow corner on extracted parasitics, 2,692 of 26,660
+  endpoints. The worst paths run from the checker copy's sequencer state and the
+  lookup address through deep control logic (miss-buffer victim and enable,
+  write-back line select) and through long nets on weak drivers: global routes
+  came out longer than the placement estimate, and repair on the routes' own
+  parasitics does not finish. The RTL changes that these paths call for
+  (registering the miss-buffer enables and the write-back line select) are not
+  made.
+- Slew and capacitance: 4,384 pins over 1 ns at the slow corner, worst 5.42 ns
+  behind a 994 fF net, for the same reason.
+- Hold: -0.103 ns at the slow corner, 18 endpoints, with no hold repair after
+  routing yet (no ECO stage).
+- Clock trees: skew 1.748 ns on clk_core and 0.674 ns on clk_axi at the slow
+  corner (limit 0.6), tree slew over 0.5 ns on 219 clk_core pins, the sign-off
+  clock slew at the typical corner over its 150 ps on 3,794 pins, and port skew
+  of 1.22 ns. The gate copies drive their registers without buffers. The trunk
+  nets were routed partly on met1 and met2 (`check_trunks`, 149 failures),
+  because the router does not hold clock nets to the layers of global routing.
+- Detailed routing stops after iteration 6 with 482 violations, most at the
+  met4 pins on the side faces of the turned way-0 macros; sign-off finds 457
+  router markers, 10 shorts and the same 10 shorts in LVS. A second detailed
+  route on the saved routes went up to 1,855 and was stopped.
+- Grid current density: via4 carries up to 349% of its derated limit on VDD
+  and 305% on VSS beside the way-1 SRAMs (`check_current_density`); the other
+  layers pass.
+- Antennas: 1,164 nets after routing. Diodes are not inserted, because the
+  repair's legalization failed on 527 of them in the global-route stage; only
+  jumpers are used.
+- The current synthesis (arrays word by word, commit e34ff1c) and the current
+  clock-tree stage have not been routed; the routed netlist still has the
+  widened response-slot array, so sign-off `rtl` cannot pair 152 registers.
+- Placement misses the 5% bar: -1.451 ns on clk_core (10.9%) after the
+  placement was spread for routing, against -0.123 ns at commit eb32c96.
 - conb_1 tie cells are not padded, because the legalizer crashes on the padding
   once ties are split per load; npc.2 beside them is left to DRC.
 - Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI takes about 43 minutes on a clean checkout, 32 of them in timing-driven
-  global placement, over the 20-minute aim.
+- CI takes 49 minutes on a clean checkout, 34 of them in global placement, over
+  the 20-minute aim.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
-
