@@ -107,7 +107,7 @@ routes after global routing. Hold is the worst of both corners.
      - -4,135 (sign-off, all clocks)
      - -0.103 (slow, sign-off)
      - 84 (32.06% usage)
-     - 482 router violations after iteration 6; DRC not finished at the time of the record
+     - 482 router violations after iteration 6; 519 DRC markers
      - 49,802 cells synthesized, S 2777.6 um
      - route_second_pass.rst
    * - met3 estimate copy

@@ -201,9 +201,11 @@ Sign-off
 --------
 
 The final stage and the GDS stream took about a minute each, and
-``signoff run --record`` with 8 jobs ran every other check in 36 minutes;
-the DRC deck was 64% through its rules after 43 minutes when this record was
-written.
+``signoff run --record`` with 8 jobs took 73 minutes, 62 of them in the DRC
+deck. Its verdict::
+
+   SIGNOFF FAIL dhanbad_l1d (not signed off): 20 passed; failed: rtl, routing,
+   antenna, drc, lvs, slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ written.
    * - bench, gatesim, equiv, crossings, coverage, mutants
      - pass (gatesim 24 of 24 on the final netlist, crossings 5 of 5)
    * - grid, IR, power, placement, macros, corners, sdc, constrained, exceptions
-     - pass (IR static with ideal supplies at the met5 pins)
+     - pass (IR static with ideal supplies at the met5 pins, 132.89 mW)
    * - slack
      - setup -6.724 ns at ss (2,692 of 26,660 endpoints), hold -0.103 ns at ss
        (18 endpoints), -0.076 ns at tt and -0.040 ns at ff
@@ -236,7 +238,9 @@ written.
    * - lvs
      - 10 shorts; ports, devices, opens and the SRAM edges pass
    * - drc
-     - not finished when this record was written
+     - 519 markers: m4.1 440 and m4.2 29 at the met4 pin stubs on the side
+       faces of the turned way-0 macros, m1.2 37, npc.2 9 beside tie cells,
+       m1.1 2, m3.2 2
 
 The worst setup path runs from the checker copy's sequencer state to the
 write-back line select, through a ``sdfstp_4`` output with 0.40 pF and an

@@ -119,10 +119,10 @@ from commit 77f6364.
 | trunks on met3 and met4, double rule | every trunk | rule right on 151 trunk nets, 149 of them with wires on met1 or met2 | `check_trunks` |
 | antennas after routing | none | 1,164 nets | sign-off `antenna` |
 | router check | no marker | 457 markers in 7 rules, 10 shorts | sign-off `routing` |
-| DRC | no marker | not finished when this was written: the deck was 64% through its rules after 43 minutes | sign-off `drc` |
+| DRC | no marker | 519 markers: m4.1 440 and m4.2 29 at the turned way-0 macros, m1.2 37, npc.2 9, m1.1 2, m3.2 2 | sign-off `drc` |
 | LVS | clean | 10 shorts, everything else passes | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 305% (VSS) beside the SRAMs of way 1 | `check_current_density` on the sign-off currents |
-| IR drop, power | 5% drop | pass (static, ideal supplies at the met5 pins) | sign-off `ir`, `power` |
+| IR drop, power | 5% drop | pass (static, ideal supplies at the met5 pins), 132.89 mW | sign-off `ir`, `power` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | RTL against the netlist | every register paired | 152 response-slot registers not paired (widened array; fixed in synthesis at e34ff1c, not routed) | sign-off `rtl` |
 | scan | 8 chains, none across domains, balanced | 4 x 2,743/2,744 on clk_core, 4 x 510/511 on clk_axi | placement |
@@ -151,9 +151,11 @@ Closed:
 
 Open:
 - Not signed off. The sign-off run of `route_second_pass` (`signoff run
-  --record`, 8 jobs) had failed antenna, electrical, slack, clocks, routing,
-  rtl and lvs when this was written, with DRC still running. Every known miss
-  stands in signoff/pending with its figure. The RTL is not frozen.
+  --record`, 8 jobs, 73 minutes) ends `SIGNOFF FAIL` with 20 checks passed and
+  rtl, routing, antenna, drc, lvs, slack, clocks and electrical failed. Every
+  miss now stands in signoff/pending with its figure (the DRC rows were added
+  after the run). runs/signoff.csv holds the run's recorded figures. The RTL
+  is not frozen.
 - Setup: -6.724 ns at the slow corner on extracted parasitics, 2,692 of 26,660
   endpoints. The worst paths run from the checker copy's sequencer state and the
   lookup address through deep control logic (miss-buffer victim and enable,
