@@ -48,7 +48,7 @@ placement with its timing reports, the floorplan and scan check
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean checkout it took
-49 minutes at commit e34ff1c, 34 of them in global placement.
+52 minutes at commit 3826521, most of them in global placement.
 
 | target | what it does |
 |---|---|
@@ -195,7 +195,7 @@ Open:
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI takes 49 minutes on a clean checkout, 34 of them in global placement, over
-  the 20-minute aim.
+- CI takes 52 minutes on a clean checkout (commit 3826521), most of them in
+  global placement, over the 20-minute aim.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
