@@ -83,7 +83,7 @@ $(FLOW)/reports/place/done: $(FLOW)/report_place.key
 LATE_LIBRARY := $(LIBRARY) flow/corners.tcl
 
 $(FLOW)/cts.key: FORCE | $(FLOW)/place.odb
-	$(call key,flow/cts.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/place.key)
+	$(call key,flow/cts.tcl flow/clock_balance.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/place.key)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.key
 	$(call RUN,cts) $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log

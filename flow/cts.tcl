@@ -45,8 +45,9 @@ puts "cts: $gates clock gates sized up to sdlclkp_4"
 # A gate drives its whole entry, spread over up to 500 um, so the subtree
 # behind it was two or three levels deep and the gate was clocked up to
 # 2.9 ns ahead of the registers that drive its enable. Each gate is copied,
-# with the same inputs, until every copy drives at most 20 registers that lie
-# together, and the copy is placed among them.
+# with the same inputs, until every copy drives at most 12 registers that lie
+# together, and the copy is placed among them. At 20 registers a copy, its
+# output reached 0.59 ns of slew at the slow corner.
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -78,7 +79,7 @@ foreach gate [$block getInsts] {
       lappend sinks [list $term $x $y]
     }
   }
-  set groups [split_sinks $sinks 20]
+  set groups [split_sinks $sinks 12]
   set number 0
   foreach members [lrange $groups 1 end] {
     incr number
@@ -140,21 +141,11 @@ global_connect
 detailed_placement
 puts "cts: $copies clock gate copies added"
 
-# The gates are taken off the clock as well and hung on the register tree
-# after it is built, one level above a leaf, so that a gate and its registers
-# take the place of a leaf buffer and its registers. Given to the tree
-# builder, the gates formed a tree of their own three levels deep against
-# five for the registers.
-set gate_clocks {}
-foreach gate [$block getInsts] {
-  if {[$gate getMaster] eq $gate_master} {
-    set term [$gate findITerm CLK]
-    lappend gate_clocks [list $term [clock_domain $gate]]
-    $term disconnect
-  }
-}
-
 # clock trees
+# The clock gates stay on the clock. The tree builder gives them a tree of
+# their own beside the register tree, both from the root buffer, and the
+# registers behind a gate come out up to 1.3 ns ahead of the rest; the skew
+# balancing below delays them to the latest group.
 # Dummy loads are left out, because they could not be legalized.
 set roots {}
 foreach port {clk_core clk_axi} {
@@ -166,7 +157,7 @@ clock_tree_synthesis -clk_nets $roots -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 
-# macro and gate clock pins on the register tree
+# macro clock pins on the register tree
 # Each pin goes on the leaf whose register lies nearest, and one level higher
 # for every 450 um to that register, since the buffered wire to the pin takes
 # about as long as one level for that length.
@@ -181,8 +172,9 @@ proc hang_on_tree {term sinks extra} {
       dict set nearest $net $distance
     }
   }
-  # at most three hung pins on one tree net, since a net that took every gate
-  # of a buffer's entries reached 0.75 ns of slew
+  # at most three hung pins on one tree net, since a net that took every
+  # clock gate of a buffer's entries, when the gates were hung as well,
+  # reached 0.75 ns of slew
   foreach {leaf distance} [lsort -stride 2 -index 1 -integer [dict get $nearest]] {
     set net $leaf
     set levels [expr {min(4, $extra + round([um $distance] / 450.0))}]
@@ -234,19 +226,13 @@ foreach port {clk_core clk_axi} {
     }
   }
 }
+# The macros hang one level higher than their distance asks for, because a
+# macro clock pin behind its isolation buffer and wire came out as the latest
+# sink, which sets the target of the balancing for every other group.
 foreach entry $macro_clocks {
   lassign $entry term root
-  puts "cts: [hang_on_tree $term $register_sinks(clk_core) 0]"
+  puts "cts: [hang_on_tree $term $register_sinks(clk_core) 1]"
 }
-set hung 0
-foreach entry $gate_clocks {
-  lassign $entry term port
-  set placed [hang_on_tree $term $register_sinks($port) 1]
-  if {[incr hung] <= 5} {
-    puts "cts: $placed"
-  }
-}
-puts "cts: $hung clock gates hung on the register tree"
 global_connect
 
 # clock port buffers
@@ -266,6 +252,10 @@ foreach port {clk_core clk_axi} {
 # the nearest register, so its wire is buffered.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
+
+# skew balancing
+source flow/clock_balance.tcl
+balance_clock_skew 4 0.12
 write_db $flow_dir/cts_tree.odb
 
 # timing with the built trees
