@@ -120,7 +120,8 @@ proc clock_domain {inst} {
       error "scan: [$inst getName] has no clock"
     }
     set master [[$source getMaster] getName]
-    if {[regexp {__(clkinv|inv)\w*_\d+$} $master]} {
+    # an inverter, or a clock delay cell of the tree's skew balancing
+    if {[regexp {__(clkinv|inv|clkdlybuf4s\d+)\w*_\d+$} $master]} {
       set net [[$source findITerm A] getNet]
     } elseif {[string match *dlclkp* $master]} {
       set net [[$source findITerm CLK] getNet]

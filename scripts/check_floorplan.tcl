@@ -318,7 +318,8 @@ dict for {name patterns} $fences {
         set member 1
       }
     }
-    set buffer [expr {[is_buffer $inst] || [regexp {__(clk)?inv_} $master]}]
+    # The clock delay cells of the tree's skew balancing are buffers too.
+    set buffer [expr {[is_buffer $inst] || [regexp {__((clk)?inv_|clkdlybuf4s\d+_)} $master]}]
     lassign [$inst getLocation] x y
     set within [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
     # An antenna diode belongs to the fence whose cells its net reaches.
@@ -343,7 +344,7 @@ dict for {name patterns} $fences {
     pass fences "$name holds its $members cells and no other logic"
   }
   if {$added} {
-    puts "note fences: $added buffers of other nets, added by repair, lie in $name"
+    puts "note fences: $added buffers of other nets, added by repair or the clock tree, lie in $name"
   }
   if {$diodes} {
     puts "note fences: $diodes antenna diodes on nets of $name's cells lie in $name"
