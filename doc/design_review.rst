@@ -132,7 +132,9 @@ Findings on the plan
        at lower adjustments run ``route_fourth_pass`` leaves 52 at 26% on
        its first route (runs/route_fourth_pass.rst), and run
        ``route_fifth_pass`` 144 at 27%, 94 of them on met4, where the clock
-       nets of its isolation buffers go. Open while any overflow is left
+       nets of its isolation buffers go. With the gates back on the clock,
+       run ``route_seventh_pass`` leaves 50 at 26.57%
+       (runs/route_seventh_pass.rst). Open while any overflow is left
    * - 10
      - The plan gave stage C 4 ns. The falling edge, derated macro delay, wire,
        uncertainty, scan-flop setup and clock derate leave 3.4 ns, and 2.8 ns if
@@ -150,7 +152,11 @@ Findings on the plan
        at 4.40 to 5.10 ns against 3.92 to 4.43 ns for the registers on leaf
        buffers in run ``route_fifth_pass`` (slow corner, placement
        parasitics, no derates), so the rule that macro clocks come no later
-       than the stage-C registers is not met. Open
+       than the stage-C registers is not met. With the skew balanced after
+       the tree, the clk_core pins of run ``route_seventh_pass`` lie within
+       0.555 ns at the slow corner on the sign-off parasitics, and the
+       earliest of them is a macro clock pin (``check_clock_skew``); each
+       macro against its own stage-C registers has not been compared. Open
 
 Second reading
 --------------

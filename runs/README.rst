@@ -231,3 +231,36 @@ routes after global routing. Hold is the worst of both corners.
      - no router violation after iteration 11; DRC 9 markers (npc.2); LVS clean
      - 4,845 antenna diodes
      - route_fifth_pass.rst
+   * - ``route_sixth_pass``
+     - 644a77c RTL (frozen), ``macro_shift`` routes, make signoff at 2101578
+     - full sign-off run
+     - -1.479 (sign-off)
+     - -0.088 (sign-off)
+     - -727.4 (sign-off)
+     - +0.068 (fast, sign-off)
+     - 133 (first route)
+     - router check passes; DRC 9 markers (npc.2); LVS clean
+     - 744,901 um2 of cells
+     - route_sixth_pass.rst
+   * - tree-stage trials: gates on the clock, with and without roots named, gates hung higher, skew balancing
+     - 644a77c RTL (frozen), ``route_fifth_pass`` placement
+     - clock tree, before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clk_core sinks 3.17 to 5.34 ns with the gates on the clock; groups within 0.197 ns after balancing (derated)
+     - route_seventh_pass.rst
+   * - ``route_seventh_pass``
+     - 644a77c RTL (frozen), ``route_fifth_pass`` placement, flow b05f32a from the trees
+     - GDS and full sign-off run
+     - -0.179 (tree), -0.687 (global route), -1.711 (sign-off)
+     - +2.493 (tree), +0.288 (global route), +0.414 (sign-off)
+     - -1,098 (sign-off)
+     - +0.059 (fast, sign-off)
+     - 50 (first route)
+     - no router violation after iteration 12; DRC 9 markers (npc.2); LVS clean
+     - 2,492 clock delay cells, 5,248 antenna diodes, 772,318 um2 of cells
+     - route_seventh_pass.rst

@@ -10,10 +10,10 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 644a77c
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The picture is the routed design
-of run `route_fifth_pass` (runs/), whose detailed route stops with violations
-left at the turned macros.
+of run `route_seventh_pass` (runs/), whose detailed route ends with no
+violation.
 
-![routed design](runs/route_fifth_pass.png)
+![routed design](runs/route_seventh_pass.png)
 
 ## Documents
 
@@ -86,17 +86,18 @@ tests/cases/ that it must reject.
 
 ## State
 
-The layout and sign-off figures below come from run `route_fifth_pass`: the
-frozen RTL of commit 644a77c rebuilt from synthesis with the flow of commit
-5dabab0 (49,837 cells synthesized), through `make signoff` with the own
-checks. Placement figures are those of the same flow (CI at commit a044a9d
-gave the same figures, and 5dabab0 changes only the tree stage). The ECO stage
-(`make eco`) is not in that chain, see Open. Bench, coverage and mutant figures
-come from the same sign-off run, on the testbench of commit 2271715. Since
-then the global-route stage moves the turned macros after placement (commit
-1f49c0e); routed from the same tree-stage database, that flow leaves no router
-violation, and only the sign-off command's routing, antenna, DRC and LVS
-checks have run on it (trial `macro_shift`, runs/route_fifth_pass.rst).
+The layout and sign-off figures below come from run `route_seventh_pass`:
+`make signoff` at commit b05f32a, which balances the clock skew after the
+tree, from the placed database of run `route_fifth_pass` (the frozen RTL of
+commit 644a77c, 49,837 cells synthesized; the placement stages' keys matched)
+through the tree stage, routing, GDS, the sign-off command and the own
+checks. The floorplan check on its final database was run again after the
+fix of commit dae3374 (see Open). Placement figures are those of the same
+flow, also reached in CI at commit a044a9d. Bench, coverage and mutant figures
+come from the same sign-off run, on the testbench of commit 2271715. Run
+`route_sixth_pass` (runs/route_sixth_pass.rst) signed off the routes of the
+flow before the skew balancing; the ECO stage (`make eco`) is not in the
+chain, see Open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -110,27 +111,27 @@ checks have run on it (trial `macro_shift`, runs/route_fifth_pass.rst).
 | setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -0.278 ns (2.1%), TNS -3.9 ns | placement, also in CI at 2271715 |
 | setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.369 ns | placement |
 | stage C, placed | at least 0 | +0.090 ns | placement |
-| setup after the tree, slow | at least 0 | -0.137 ns clk_core, +0.921 ns clk_axi | clock-tree stage |
-| hold after the tree, fast | at least 0 | +0.049 ns clk_core, +0.048 ns clk_axi | clock-tree stage |
-| setup on the global routes, slow | at least 0 | -0.892 ns clk_core, +0.207 ns clk_axi, after two repair rounds on the routes (-2.040 ns and +0.202 ns before them) | global-route stage |
-| global-route overflow | none | 144 gcell edges at 26.69% usage on the first route (94 on met4, where the new clock nets of the isolation buffers go); the incremental rounds after it print no table and end with congestion left | global-route stage |
-| detailed routing | no violation | 320 router violations after iteration 12, where the stage stops, all at the side-face pins of the turned way-0 macros | detailed-route stage |
-| sign-off setup, slow, extracted | at least 0 | -1.496 ns clk_core (1,779 of 26,832 endpoints, TNS -747.8 ns), -0.126 ns clk_axi | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.045 and +3.229 ns clk_core, +4.485 and +6.360 ns clk_axi in func | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.069 ns (clk_core, fast), +0.110 ns typical, +0.348 ns slow | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 2,804 pins over 1 ns at ss (worst 3.448 ns), 25 over capacitance | sign-off `electrical` |
-| clock slew at the typical corner | 150 ps | 3,782 of 13,101 clock pins over, worst 505 ps | sign-off `clocks` |
-| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | 0.646 ns (1 register over) and 0.769 ns (156 over) at ss | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | clk_core 1.546 ns slow, 0.539 ns fast; clk_axi 1.356 ns slow, 0.522 ns fast | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 856 clk_core pins over (worst 0.860 ns), 126 clk_axi pins (worst 0.563 ns), slow corner; fast passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 457 of 471 trunk nets fail with wires on met1 or met2; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 335 nets, worst ratio 982 against 400 | sign-off `antenna` |
-| router check | no marker | 293 markers in 5 rules, all at the turned way-0 macros, no short | sign-off `routing` |
-| DRC | no marker | 372 markers: m4.1 358 and m4.2 4 at the turned way-0 macros, npc.2 10 | sign-off `drc` |
+| setup after the tree, slow | at least 0 | -0.179 ns clk_core, +2.493 ns clk_axi | clock-tree stage |
+| hold after the tree, fast | at least 0 | +0.033 ns clk_core, +0.051 ns clk_axi | clock-tree stage |
+| setup on the global routes, slow | at least 0 | -0.687 ns clk_core, +0.288 ns clk_axi, after two repair rounds on the routes (-2.001 ns and +1.581 ns before them) | global-route stage |
+| global-route overflow | none | 50 gcell edges at 26.57% usage on the first route; the incremental rounds after it print no table and end with congestion left | global-route stage |
+| detailed routing | no violation | none after iteration 12 | detailed-route stage |
+| sign-off setup, slow, extracted | at least 0 | -1.711 ns clk_core (1,831 of 27,122 endpoints, TNS -1,098 ns), +0.414 ns clk_axi | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.258 and +3.347 ns clk_core, +4.850 and +6.667 ns clk_axi in func | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.059 ns (clk_core, fast), +0.139 ns typical, +0.318 ns slow | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 3,412 pins over 1 ns at ss (worst 3.33 ns), 25 over capacitance | sign-off `electrical` |
+| clock slew at the typical corner | 150 ps | 1,520 of 13,101 clock pins over, worst 331 ps | sign-off `clocks` |
+| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass: 0.122 ns and 0.148 ns at ss | sign-off `clocks` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.555 ns slow, 0.211 ns fast; clk_axi 0.224 ns slow, 0.083 ns fast | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 89 clk_core pins over (worst 0.614 ns), 3 clk_axi pins (worst 0.528 ns), slow corner; fast passes | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 2,787 of 2,795 trunk nets fail with wires on met1 or met2; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 308 nets, worst ratio 977 against 400 | sign-off `antenna` |
+| router check | no marker | pass | sign-off `routing` |
+| DRC | no marker | 9 markers, npc.2 beside tie cells | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 306% (VSS) beside the way-1 SRAMs | `check_current_density` |
 | IR drop | 2% | 0.044% VDD, 0.041% VSS (static, ideal supplies at the met5 pins) | sign-off `ir` |
-| power | | 138.28 mW, workload at the typical corner | sign-off `power` |
+| power | | 148.10 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 x 2,765 on clk_core, 3 x 510 and 1 x 511 on clk_axi | placement |
@@ -148,16 +149,23 @@ Closed:
   surviving mutant (`valid[4]` stuck at 1 in the response slot's send
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
-- `make signoff` rebuilt run `route_fifth_pass` from synthesis to GDS and
-  ran every check in both modes and the own scripts. Sign-off `design`,
-  `size`, `structure`, `bench`, `crossings`, `equiv`, `coverage`, `grid`,
-  `parasitics`, `corners`, `gatesim` (24 of 24), `placement`, `power`,
-  `macros`, `exceptions`, `constrained`, `sdc`, `ir`, `mutants`, `rtl` and
-  `goals` pass, and so do the scan shift through all eight chains, the X check
-  and the SDC check.
-- LVS: clean in run `route_fifth_pass`, since the router, now stopped after
-  iteration 12, clears every marker away from the turned macros.
-- Hold at sign-off, in both modes at every corner (worst +0.069 ns), since
+- `make signoff` ran every check in both modes and the own scripts on run
+  `route_seventh_pass`. Sign-off `design`, `size`, `structure`, `bench`,
+  `crossings`, `equiv`, `coverage`, `grid`, `parasitics`, `corners`,
+  `gatesim` (24 of 24), `placement`, `power`, `macros`, `exceptions`,
+  `constrained`, `sdc`, `routing`, `lvs`, `ir`, `mutants`, `rtl` and `goals`
+  pass, and so do the scan shift through all eight chains, the X check and
+  the SDC check.
+- Clock skew within each domain (`check_clock_skew`): 0.555 ns on clk_core
+  and 0.224 ns on clk_axi at the slow corner on the sign-off parasitics, and
+  port skew at sign-off (0.122 and 0.148 ns), since the clock gates stay on
+  the clock and 2,492 clock delay cells, chosen on placement parasitics, bring
+  each clock's sink groups within 0.2 ns (runs/route_seventh_pass.rst).
+- Routing: the router ends with no violation, the sign-off router check
+  passes and LVS is clean, since the turned way-0 macros move onto a met4
+  line after placement (commit 1f49c0e; runs `route_sixth_pass` and
+  `route_seventh_pass`).
+- Hold at sign-off, in both modes at every corner (worst +0.059 ns), since
   global routing repairs hold on the routes' own parasitics.
 - Scan: eight chains stitched by location, balanced within each domain, none
   across domains.
@@ -165,66 +173,55 @@ Closed:
   `make signoff`.
 
 Open:
-- Not signed off. The sign-off run of `route_fifth_pass` ends `SIGNOFF FAIL`
-  with 22 checks passed; `drc` and `lvs` failed only on rows of
-  signoff/pending that now pass (the LVS shorts and DRC m1.2, m1.1, m2.2 and
-  ct.2; removed since), and routing, antenna, slack, clocks and electrical are
-  open. Every miss stands in signoff/pending with its figure.
-- Setup: -1.496 ns on clk_core and -0.126 ns on clk_axi at the slow corner on
-  extracted parasitics (1,779 endpoints), from `config_index` through the
-  lookup into the LRU bits. Global routing repairs twice on its own routes and
-  reaches -0.892 ns there; the detailed routes lose the rest. With the new
-  clock nets of the isolation buffers the first route overflowed 144 edges
-  against 52, and the global routes ended 0.17 ns lower than in the flow
-  before them.
+- Not signed off. The sign-off run of `route_seventh_pass` ends `SIGNOFF FAIL`
+  with 24 checks passed; `clocks` failed only on the pending row of the port
+  skew, which now passes (removed since), and antenna, drc, slack, clocks and
+  electrical are open. Every miss stands in signoff/pending with its figure.
+- Setup: -1.711 ns on clk_core at the slow corner on extracted parasitics
+  (1,831 endpoints; clk_axi passes with +0.414 ns), from `lookup_address`
+  through the lookup into the LRU bits. Global routing repairs twice on its
+  own routes and reaches -0.687 ns there; the detailed routes lose the rest.
+  The skew balancing took the mean clock arrival of the clk_core port
+  registers at the slow corner from 4.48 to 5.24 ns, so the late and early
+  derates act on more unshared clock path, and the launch and capture clocks of the worst path, balanced
+  on placement parasitics, lie 0.93 ns apart at sign-off with the derates
+  (run `route_sixth_pass`, before the balancing: -1.479 ns, with 2 ns lost to
+  a gate copy).
 - The ECO stage (`make eco`) repairs on the extracted routes and routes the
-  changed nets again. Run on the routes of the flow of a044a9d, it found
-  -0.776 ns and 1,251 slew misses, changed 892 cells and routed 2,394 nets
-  again; its router ended with 675 violations against 320 before, and the
-  extracted result read -8.341 ns at the slow and -1.065 ns at the fast corner
-  on clk_core, which points at the clock tree; the paths have not been read
-  (runs/route_fifth_pass.rst). The stage is not in the chain.
-- Slew and capacitance: 2,804 pins over 1 ns at the slow corner, worst
-  3.448 ns at a way-1 check macro data input, then antenna diode pins on long
-  nets; 25 pins over capacitance, most on the read-data outputs of a way-1 data
-  macro.
-- Clock trees: skew 1.546 ns on clk_core and 1.356 ns on clk_axi at the slow
-  corner (limit 0.6; the fast corner passes), tree slew over 0.5 ns on 856
-  clk_core pins, the sign-off clock slew at the typical corner over its
-  150 ps on 3,782 pins, and port skew of 0.646 and 0.769 ns. Isolation
-  buffers under the hung gate and macro clock pins took the spread of the
-  tree itself from 1.32 to 0.42 ns, and what is left is the gate copies: a
-  copy with its isolation buffer takes about 1.2 ns against 0.3 ns for a leaf
-  buffer, and drives up to 20 registers at 0.59 ns of slew. Moving each tap by
-  its measured arrival made the spread worse and was not kept. The trunk nets
-  are routed partly on met1 and met2 (`check_trunks`, 457 of 471 fail),
-  because the router does not hold clock nets to the layers of global
-  routing; every trunk now has the clock_trunk rule.
-- Detailed routing in run `route_fifth_pass` stopped after iteration 12 with
-  320 violations, all at the side-face pins of the turned way-0 macros, which
-  also carry every DRC marker on met4 (358 m4.1, 4 m4.2). The macro views
-  leave met4 open for 0.62 um inside each face, and the router ended met4
-  jogs there. The global-route stage of commit 1f49c0e moves each turned
-  macro onto a met4 line after placement, with its via4 arrays, and closes
-  that strip; in trial `macro_shift` the router then ends with no violation,
-  the sign-off command's routing check passes on those routes, LVS is clean,
-  and DRC finds only 9 npc.2 markers. Timing and the own checks have not run
-  on them. Made in the floorplan (commit 8e9a5cf), the same move changed
-  global placement (-0.748 ns placed on clk_core and a checker cell outside
-  its fence) and was taken back.
-- Global-route overflow: 144 edges on the first route (design-review finding
-  9), down from 8,149 in run `route_first_pass` but up from 52 in run
-  `route_fourth_pass`.
+  changed nets again. Run on the routes of the flow of a044a9d, it read
+  -8.341 ns afterwards; its worst path runs through a placement buffer that
+  drives 1.121 pF of a rerouted net, and the extraction left 143 drivers
+  without parasitics and 140 with part of their net missing, while the clock
+  arrivals were as before (runs/route_sixth_pass.rst). The stage is not in
+  the chain.
+- Slew and capacitance: 3,412 pins over 1 ns at the slow corner, worst
+  3.33 ns at a way-1 check macro data input, then antenna diode pins on long
+  nets; 25 pins over capacitance, most on the read-data outputs of a way-1
+  data macro. Nine in ten of the misses of run `route_sixth_pass` lay within
+  18% of the limit, against the 10% of margin of the repair on the global
+  routes.
+- Clock trees: tree slew over 0.5 ns on 89 clk_core pins (worst 0.614 ns at
+  the input of the first buffer behind the clk_core port) and 3 clk_axi pins,
+  and the sign-off clock slew at the typical corner over its 150 ps on 1,520
+  pins (worst 331 ps). The trunk nets are routed partly on met1 and met2
+  (`check_trunks`, 2,787 of 2,795 fail), because the router does not hold
+  clock nets to the layers of global routing; 2,425 of them, most of them the
+  short nets from a delay cell to the driver beside it, have no met3 or met4
+  wire at all. Every trunk has the clock_trunk rule.
+- The floorplan check on the final database stopped in make in run
+  `route_seventh_pass`, since its clock tracing did not pass through a delay
+  cell; fixed in commit dae3374 and run again on that database outside make.
+- Global-route overflow: 50 edges on the first route (design-review finding
+  9), down from 8,149 in run `route_first_pass`.
 - Grid current density: via4 carries up to 349% of its derated limit on VDD
   and 306% on VSS beside the way-1 SRAMs (`check_current_density`); the other
   layers pass.
-- Antennas: 335 nets after routing. Diodes are inserted in global routing
+- Antennas: 308 nets after routing. Diodes are inserted in global routing
   with the checker fences opened for the repair, and no repair runs after
-  detailed routing. Of the diodes that lay in a fence, 1,952 sit on nets of
-  the fence's own cells and count as its own; 64 in core_checker and 211 in
-  axi_checker sit on nets of the main copies or of scan buffers, so the
-  floorplan check on the final database fails its fence item
-  (`check_floorplan_final.fences`).
+  detailed routing. 113 diodes in core_checker and 352 in axi_checker sit on
+  nets of other cells, so the floorplan check on the final database fails its
+  fence item (`check_floorplan_final.fences`).
+- DRC: 9 npc.2 markers beside tie cells.
 - conb_1 tie cells are not padded, because the legalizer crashes on the padding
   once ties are split per load; npc.2 beside them is left to DRC.
 - Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
