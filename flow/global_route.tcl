@@ -176,6 +176,10 @@ report_corner_slack "global_route first"
 # -0.540 ns that it expected, since the new nets' routes are longer than
 # their estimate; a second round repairs on those routes (run
 # route_fourth_pass).
+# Slew and capacitance are repaired with 30% of margin: with 10%, 2,858 pins
+# broke the 1 ns slew limit on the sign-off parasitics of the detailed routes
+# at the slow corner, half of them by less than 6% and nine in ten by less
+# than 18% (run route_sixth_pass).
 proc repair_on_routes {name} {
   global flow_dir
   estimate_parasitics -global_routing -spef_file $flow_dir/global_route_$name.spef
@@ -185,7 +189,7 @@ proc repair_on_routes {name} {
   }
   report_corner_slack "global_route $name routes read"
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_gate_cloning
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.1
