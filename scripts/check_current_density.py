@@ -195,6 +195,10 @@ def main():
         worst = {}
         over = collections.Counter()
         unmatched = []
+        # segments on a layer that the technology gives no limit, which
+        # cannot be judged: each such layer fails, and the others are judged
+        unlimited = collections.Counter()
+        unlimited_worst = {}
         rows = 0
         with open(table, newline="") as stream:
             reader = csv.reader(stream)
@@ -225,7 +229,9 @@ def main():
                     unmatched.append(f"{','.join(row)}")
                     continue
                 if layer not in limits:
-                    stop(f"{table}:{reader.line_num}: {layer} has no DC limit in {tech_lef}")
+                    unlimited[layer] += 1
+                    unlimited_worst[layer] = max(unlimited_worst.get(layer, 0.0), amperes)
+                    continue
                 density = 1e3 * amperes / size
                 limit = limits[layer]
                 if density > limit:
@@ -238,6 +244,9 @@ def main():
         if unmatched:
             fail(f"{name} geometry", f"{len(unmatched)} of {rows} rows match no wire or via of the database, "
                  f"first {unmatched[0]}")
+        for layer in sorted(unlimited):
+            fail(f"{name} {layer}", f"{unlimited[layer]} segments on a layer with no DC limit in {tech_lef}, "
+                 f"up to {1e3 * unlimited_worst[layer]:.4g} mA, not judged")
         for layer in sorted(worst, key=lambda layer: tech.findLayer(layer).getNumber()):
             density, unit, size, x, y, amperes = worst[layer]
             limit = limits[layer]
