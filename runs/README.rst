@@ -264,3 +264,14 @@ routes after global routing. Hold is the worst of both corners.
      - no router violation after iteration 12; DRC 9 markers (npc.2); LVS clean
      - 2,492 clock delay cells, 5,248 antenna diodes, 772,318 um2 of cells
      - route_seventh_pass.rst
+   * - ``route_eighth_pass``
+     - 644a77c RTL (frozen), ``route_seventh_pass`` to the trees, c084a5a from global route
+     - GDS and full sign-off run
+     - -0.723 (global route), -1.600 (sign-off)
+     - +0.258 (global route), +0.465 (sign-off)
+     - -762.2 (sign-off)
+     - +0.048 (fast, sign-off)
+     - 50 (first route)
+     - 2 router violations after iteration 12; DRC 10 markers (m1.2 3, npc.2 7); LVS clean
+     - 840 slew misses at ss (3,412 before), 5,048 antenna diodes, 781,787 um2 of cells
+     - route_eighth_pass.rst

@@ -10,10 +10,10 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 644a77c
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The picture is the routed design
-of run `route_seventh_pass` (runs/), whose detailed route ends with no
-violation.
+of run `route_eighth_pass` (runs/), whose detailed route ends with two met1
+spacing markers.
 
-![routed design](runs/route_seventh_pass.png)
+![routed design](runs/route_eighth_pass.png)
 
 ## Documents
 
@@ -51,8 +51,9 @@ placement with its timing reports, the floorplan and scan check
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean checkout with an
 empty HOME it passed in 29 minutes at commit a044a9d, most of it in global
-placement, with a detailed-routing job running beside it (46 minutes at
-commit b240d4f).
+placement, with a detailed-routing job running beside it, and in 40 minutes
+at commit e84245d at low priority beside a detailed-routing and a sign-off
+job (global placement 27 minutes).
 
 | target | what it does |
 |---|---|
@@ -86,18 +87,18 @@ tests/cases/ that it must reject.
 
 ## State
 
-The layout and sign-off figures below come from run `route_seventh_pass`:
-`make signoff` at commit b05f32a, which balances the clock skew after the
-tree, from the placed database of run `route_fifth_pass` (the frozen RTL of
-commit 644a77c, 49,837 cells synthesized; the placement stages' keys matched)
-through the tree stage, routing, GDS, the sign-off command and the own
-checks. The floorplan check on its final database was run again after the
-fix of commit dae3374 (see Open). Placement figures are those of the same
-flow, also reached in CI at commit a044a9d. Bench, coverage and mutant figures
-come from the same sign-off run, on the testbench of commit 2271715. Run
-`route_sixth_pass` (runs/route_sixth_pass.rst) signed off the routes of the
-flow before the skew balancing; the ECO stage (`make eco`) is not in the
-chain, see Open.
+The layout and sign-off figures below come from run `route_eighth_pass`:
+`make signoff` at commit c084a5a (landed as 5316a7d), which balances the
+clock skew after the tree and repairs slew on the global routes with 30% of
+margin, from the tree-stage database of run `route_seventh_pass` through
+routing, GDS, the sign-off command and the own checks. Placement and the
+tree come from the same flow: the frozen RTL of commit 644a77c (49,837 cells
+synthesized) placed as in run `route_fifth_pass` (also reached in CI at
+commit a044a9d), and the tree of run `route_seventh_pass` at commit b05f32a.
+The floorplan and current-density checks on its databases were run again
+after fixes (see Open). Bench, coverage and mutant figures come from the same
+sign-off run, on the testbench of commit 2271715. The ECO stage (`make eco`)
+is not in the chain, see Open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -113,25 +114,25 @@ chain, see Open.
 | stage C, placed | at least 0 | +0.090 ns | placement |
 | setup after the tree, slow | at least 0 | -0.179 ns clk_core, +2.493 ns clk_axi | clock-tree stage |
 | hold after the tree, fast | at least 0 | +0.033 ns clk_core, +0.051 ns clk_axi | clock-tree stage |
-| setup on the global routes, slow | at least 0 | -0.687 ns clk_core, +0.288 ns clk_axi, after two repair rounds on the routes (-2.001 ns and +1.581 ns before them) | global-route stage |
+| setup on the global routes, slow | at least 0 | -0.723 ns clk_core, +0.258 ns clk_axi, after two repair rounds on the routes (-2.001 ns and +1.581 ns before them) | global-route stage |
 | global-route overflow | none | 50 gcell edges at 26.57% usage on the first route; the incremental rounds after it print no table and end with congestion left | global-route stage |
-| detailed routing | no violation | none after iteration 12 | detailed-route stage |
-| sign-off setup, slow, extracted | at least 0 | -1.711 ns clk_core (1,831 of 27,122 endpoints, TNS -1,098 ns), +0.414 ns clk_axi | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.258 and +3.347 ns clk_core, +4.850 and +6.667 ns clk_axi in func | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.059 ns (clk_core, fast), +0.139 ns typical, +0.318 ns slow | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 3,412 pins over 1 ns at ss (worst 3.33 ns), 25 over capacitance | sign-off `electrical` |
-| clock slew at the typical corner | 150 ps | 1,520 of 13,101 clock pins over, worst 331 ps | sign-off `clocks` |
-| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass: 0.122 ns and 0.148 ns at ss | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.555 ns slow, 0.211 ns fast; clk_axi 0.224 ns slow, 0.083 ns fast | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 89 clk_core pins over (worst 0.614 ns), 3 clk_axi pins (worst 0.528 ns), slow corner; fast passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 2,787 of 2,795 trunk nets fail with wires on met1 or met2; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 308 nets, worst ratio 977 against 400 | sign-off `antenna` |
-| router check | no marker | pass | sign-off `routing` |
-| DRC | no marker | 9 markers, npc.2 beside tie cells | sign-off `drc` |
+| detailed routing | no violation | 2 met1 spacing markers after iteration 12 (none in run `route_seventh_pass`) | detailed-route stage |
+| sign-off setup, slow, extracted | at least 0 | -1.600 ns clk_core (1,590 of 27,122 endpoints, TNS -762.2 ns), +0.465 ns clk_axi | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.284 and +3.366 ns clk_core, +4.840 and +6.654 ns clk_axi in func | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.048 ns (clk_core, fast), +0.099 ns typical, +0.206 ns slow | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 840 pins over 1 ns at ss (worst 3.341 ns; 3,412 in run `route_seventh_pass`), 23 over capacitance | sign-off `electrical` |
+| clock slew at the typical corner | 150 ps | 1,531 of 13,101 clock pins over, worst 332 ps | sign-off `clocks` |
+| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass: 0.140 ns and 0.144 ns at ss | sign-off `clocks` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.555 ns slow, 0.212 ns fast; clk_axi 0.222 ns slow, 0.081 ns fast | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 80 clk_core pins over (worst 0.663 ns), 3 clk_axi pins (worst 0.521 ns), slow corner; fast passes | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 2,785 of 2,795 trunk nets fail with wires on met1 or met2; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 311 nets, worst ratio 976 against 400 | sign-off `antenna` |
+| router check | no marker | 2 met1 spacing markers | sign-off `routing` |
+| DRC | no marker | 10 markers: m1.2 3 at the router's markers, npc.2 7 beside tie cells | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
-| grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 306% (VSS) beside the way-1 SRAMs | `check_current_density` |
+| grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 306% (VSS) beside the way-1 SRAMs; 4 li1 segments of each supply not judged | `check_current_density` |
 | IR drop | 2% | 0.044% VDD, 0.041% VSS (static, ideal supplies at the met5 pins) | sign-off `ir` |
-| power | | 148.10 mW, workload at the typical corner | sign-off `power` |
+| power | | 148.28 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 x 2,765 on clk_core, 3 x 510 and 1 x 511 on clk_axi | placement |
@@ -149,23 +150,23 @@ Closed:
   surviving mutant (`valid[4]` stuck at 1 in the response slot's send
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
-- `make signoff` ran every check in both modes and the own scripts on run
-  `route_seventh_pass`. Sign-off `design`, `size`, `structure`, `bench`,
-  `crossings`, `equiv`, `coverage`, `grid`, `parasitics`, `corners`,
-  `gatesim` (24 of 24), `placement`, `power`, `macros`, `exceptions`,
-  `constrained`, `sdc`, `routing`, `lvs`, `ir`, `mutants`, `rtl` and `goals`
-  pass, and so do the scan shift through all eight chains, the X check and
-  the SDC check.
+- `make signoff` ran every check in both modes and the own scripts on runs
+  `route_seventh_pass` and `route_eighth_pass`. Sign-off `design`, `size`,
+  `structure`, `bench`, `crossings`, `equiv`, `coverage`, `grid`,
+  `parasitics`, `corners`, `gatesim` (24 of 24), `placement`, `power`,
+  `macros`, `exceptions`, `constrained`, `sdc`, `lvs`, `ir`, `mutants`, `rtl`
+  and `goals` pass in both, and so do the scan shift through all eight
+  chains, the X check and the SDC check.
 - Clock skew within each domain (`check_clock_skew`): 0.555 ns on clk_core
-  and 0.224 ns on clk_axi at the slow corner on the sign-off parasitics, and
-  port skew at sign-off (0.122 and 0.148 ns), since the clock gates stay on
-  the clock and 2,492 clock delay cells, chosen on placement parasitics, bring
-  each clock's sink groups within 0.2 ns (runs/route_seventh_pass.rst).
-- Routing: the router ends with no violation, the sign-off router check
-  passes and LVS is clean, since the turned way-0 macros move onto a met4
-  line after placement (commit 1f49c0e; runs `route_sixth_pass` and
-  `route_seventh_pass`).
-- Hold at sign-off, in both modes at every corner (worst +0.059 ns), since
+  and 0.222 ns on clk_axi at the slow corner on the sign-off parasitics of run
+  `route_eighth_pass`, and port skew at sign-off (0.140 and 0.144 ns), since
+  the clock gates stay on the clock and about 2,500 clock delay cells, chosen
+  on placement parasitics, bring each clock's sink groups within 0.2 ns
+  (runs/route_seventh_pass.rst).
+- LVS clean, and the turned way-0 macros no longer draw router or DRC markers,
+  since they move onto a met4 line after placement (commit 1f49c0e); the
+  router check passed in runs `route_sixth_pass` and `route_seventh_pass`.
+- Hold at sign-off, in both modes at every corner (worst +0.048 ns), since
   global routing repairs hold on the routes' own parasitics.
 - Scan: eight chains stitched by location, balanced within each domain, none
   across domains.
@@ -173,20 +174,25 @@ Closed:
   `make signoff`.
 
 Open:
-- Not signed off. The sign-off run of `route_seventh_pass` ends `SIGNOFF FAIL`
-  with 24 checks passed; `clocks` failed only on the pending row of the port
-  skew, which now passes (removed since), and antenna, drc, slack, clocks and
-  electrical are open. Every miss stands in signoff/pending with its figure.
-- Setup: -1.711 ns on clk_core at the slow corner on extracted parasitics
-  (1,831 endpoints; clk_axi passes with +0.414 ns), from `lookup_address`
-  through the lookup into the LRU bits. Global routing repairs twice on its
-  own routes and reaches -0.687 ns there; the detailed routes lose the rest.
-  The skew balancing took the mean clock arrival of the clk_core port
-  registers at the slow corner from 4.48 to 5.24 ns, so the late and early
-  derates act on more unshared clock path, and the launch and capture clocks of the worst path, balanced
-  on placement parasitics, lie 0.93 ns apart at sign-off with the derates
-  (run `route_sixth_pass`, before the balancing: -1.479 ns, with 2 ns lost to
-  a gate copy).
+- Not signed off. The sign-off run of `route_eighth_pass` ends `SIGNOFF FAIL`
+  with 23 checks passed; it read the pending file of commit b05f32a, so `drc`
+  and `clocks` failed on the rows of DRC m4.1 and m4.2 and of the port skew,
+  which run `route_seventh_pass` had shown to pass (removed since), and on
+  the three new m1.2 markers; routing, antenna, slack and electrical are
+  open. Every miss stands in signoff/pending with its figure.
+- Setup: -1.600 ns on clk_core at the slow corner on extracted parasitics
+  (1,590 endpoints, TNS -762.2 ns; clk_axi passes with +0.465 ns). The worst
+  path runs from `lookup_address` into the enable of a miss-buffer gate copy,
+  whose clock pin lies ahead of its registers by the gate's own delay; the
+  next ones run through the lookup into the LRU bits. Global routing repairs
+  twice on its own routes and reaches -0.723 ns there; the detailed routes
+  lose the rest. The skew balancing took the mean clock arrival of the
+  clk_core port registers at the slow corner from 4.48 to 5.28 ns, so
+  the late and early derates act on more unshared clock path: in run
+  `route_seventh_pass` the launch and capture clocks of the worst path,
+  balanced on placement parasitics, lay 0.93 ns apart at sign-off with the
+  derates (run `route_sixth_pass`, before the balancing: -1.479 ns, with 2 ns
+  lost to a gate copy).
 - The ECO stage (`make eco`) repairs on the extracted routes and routes the
   changed nets again. Run on the routes of the flow of a044a9d, it read
   -8.341 ns afterwards; its worst path runs through a placement buffer that
@@ -194,34 +200,39 @@ Open:
   without parasitics and 140 with part of their net missing, while the clock
   arrivals were as before (runs/route_sixth_pass.rst). The stage is not in
   the chain.
-- Slew and capacitance: 3,412 pins over 1 ns at the slow corner, worst
-  3.33 ns at a way-1 check macro data input, then antenna diode pins on long
-  nets; 25 pins over capacitance, most on the read-data outputs of a way-1
-  data macro. Nine in ten of the misses of run `route_sixth_pass` lay within
-  18% of the limit, against the 10% of margin of the repair on the global
-  routes.
-- Clock trees: tree slew over 0.5 ns on 89 clk_core pins (worst 0.614 ns at
+- Slew and capacitance: 840 pins over 1 ns at the slow corner (3,412 with the
+  10% margin of run `route_seventh_pass`), worst 3.341 ns at a way-1 check
+  macro data input, then antenna diode pins on long nets; 23 pins over
+  capacitance, most on the read-data outputs of a way-1 data macro.
+- Routing: the router left 2 met1 spacing markers in run `route_eighth_pass`,
+  which DRC also finds (3 m1.2 markers); run `route_seventh_pass`, with the
+  same tree and 10% of repair margin, routed clean.
+- Clock trees: tree slew over 0.5 ns on 80 clk_core pins (worst 0.663 ns at
   the input of the first buffer behind the clk_core port) and 3 clk_axi pins,
-  and the sign-off clock slew at the typical corner over its 150 ps on 1,520
-  pins (worst 331 ps). The trunk nets are routed partly on met1 and met2
-  (`check_trunks`, 2,787 of 2,795 fail), because the router does not hold
-  clock nets to the layers of global routing; 2,425 of them, most of them the
+  and the sign-off clock slew at the typical corner over its 150 ps on 1,531
+  pins (worst 332 ps). The trunk nets are routed partly on met1 and met2
+  (`check_trunks`, 2,785 of 2,795 fail), because the router does not hold
+  clock nets to the layers of global routing; 2,426 of them, most of them the
   short nets from a delay cell to the driver beside it, have no met3 or met4
   wire at all. Every trunk has the clock_trunk rule.
-- The floorplan check on the final database stopped in make in run
-  `route_seventh_pass`, since its clock tracing did not pass through a delay
-  cell; fixed in commit dae3374 and run again on that database outside make.
+- Two own checks stopped in make and were run again outside it after fixes:
+  the floorplan check, whose clock tracing did not pass through a delay cell
+  (fixed in commit dae3374, runs `route_seventh_pass` and
+  `route_eighth_pass`), and the current-density check, which stopped on 4
+  li1 segments of each supply in the current files of run `route_eighth_pass`
+  (fixed in commit c9f2bda: a layer without a limit now fails and the
+  others are judged).
 - Global-route overflow: 50 edges on the first route (design-review finding
   9), down from 8,149 in run `route_first_pass`.
 - Grid current density: via4 carries up to 349% of its derated limit on VDD
-  and 306% on VSS beside the way-1 SRAMs (`check_current_density`); the other
-  layers pass.
-- Antennas: 308 nets after routing. Diodes are inserted in global routing
+  and 306% on VSS beside the way-1 SRAMs (`check_current_density`); li1 is
+  not judged; the other layers pass.
+- Antennas: 311 nets after routing. Diodes are inserted in global routing
   with the checker fences opened for the repair, and no repair runs after
-  detailed routing. 113 diodes in core_checker and 352 in axi_checker sit on
+  detailed routing. 99 diodes in core_checker and 345 in axi_checker sit on
   nets of other cells, so the floorplan check on the final database fails its
   fence item (`check_floorplan_final.fences`).
-- DRC: 9 npc.2 markers beside tie cells.
+- DRC: 7 npc.2 markers beside tie cells, and the 3 m1.2 markers above.
 - conb_1 tie cells are not padded, because the legalizer crashes on the padding
   once ties are split per load; npc.2 beside them is left to DRC.
 - Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
@@ -229,6 +240,7 @@ Open:
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
 - CI took 29 minutes on a clean checkout (commit a044a9d), most of them in
-  global placement, over the 20-minute aim.
+  global placement, over the 20-minute aim (40 minutes at commit e84245d
+  beside other jobs).
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
