@@ -95,6 +95,19 @@ together with its registers, so the gate's own clock pin still lies ahead of
 them by the gate's delay: the capture clock reaches the gate at 4.411 ns
 against 5.803 ns at the launching register, with the derates.
 
+Failing endpoints by kind
+-------------------------
+
+The final database was read again with the sign-off parasitics at the slow
+corner in a timing session of the project's own scripts (scripts/
+timing_session.tcl), which does not set the port budgets as the sign-off run
+does: it found 1,636 failing endpoints against the sign-off command's 1,590,
+47 of them output ports, left out here. Of the others, 433 are LRU bits of
+the lookup (worst -1.27 ns), 481 the response byte registers of both copies
+(-1.19 and -1.03 ns), 65 the enables of gate copies (-1.60 ns), 172 the
+replay-queue write data and addresses, and the rest miss-buffer, sequencer
+and control registers; only the gate enables lie below -1.3 ns.
+
 Own checks
 ----------
 
