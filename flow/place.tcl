@@ -43,6 +43,69 @@ foreach number {0 1 2 3 4 5 6 7} {
   $buffer setPlacementStatus PLACED
 }
 
+# constant nets behind buffers
+# Synthesis leaves a buffer or an inverter behind a tie cell on some constant
+# outputs of a module. Repair leaves constant nets alone, so one such buffer
+# drove 1.6 mm of wire to an SRAM data input at 3.3 ns of slew at ss, and the
+# 72 of them held most of the misses that were left after repair on the
+# global routes (run route_eighth_pass). Each one is taken out and its loads
+# join the tie's net of the same level; the tie repair below then gives each
+# load a tie of its own. A buffer that drives a port stays.
+proc tie_net {tie pin} {
+  set iterm [$tie findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$tie getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc remove_constant_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set round 1
+  while {$round} {
+    set round 0
+    foreach inst [$block getInsts] {
+      if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] whole kind]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm [expr {[string match *inv $kind] ? "Y" : "X"}]] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+        continue
+      }
+      set tie ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+          set tie [$iterm getInst]
+          set level [[$iterm getMTerm] getName]
+        }
+      }
+      if {$tie eq ""} {
+        continue
+      }
+      if {[string match *inv $kind]} {
+        set level [expr {$level eq "HI" ? "LO" : "HI"}]
+      }
+      set target [tie_net $tie $level]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $target
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr round
+    }
+  }
+  puts "place: $removed buffers and inverters behind tie cells removed"
+}
+remove_constant_buffers
+
 # tie cells
 # Synthesis shares one tie cell over loads all across the die. Each load gets
 # its own, beside it, before the wires are repaired.
@@ -61,9 +124,13 @@ global_connect
 write_db $flow_dir/place_repaired.odb
 join_fences
 
-# Tie cells get no padding, although conb_1 beside some cells can break
-# npc.2. With a tie beside each load, padding them stops the legalizer with
-# signal 11 in PlacementDRC::checkPadding.
+# A tie cell abutting some cells breaks npc.2 (7 markers in run
+# route_eighth_pass), so each one keeps a site free on either side, in this
+# stage and in each later one that legalizes. The legalizer had stopped with
+# signal 11 in PlacementDRC::checkPadding on that padding when it was first
+# tried (commit 9d99802); on the placement of run route_eighth_pass it now
+# completes.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
