@@ -6,6 +6,8 @@ set_thread_count $threads
 
 read_corner_views
 read_db $flow_dir/place.odb
+# tie cells keep a free site on either side (see the placement stage)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_mode func
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -240,10 +242,20 @@ global_connect
 # the wire to the root of the tree (1.7 ns at the slow corner in a buf_2).
 # They are sized up after the tree is built, since a clock buffer there
 # makes the tree builder chain its delay buffers.
+# Each one is also moved to the core edge beside its port: placed 380 um
+# away, the clk_core buffer left 0.66 ns of slew on the port net at ss
+# against the specification's 0.5 ns (run route_eighth_pass). The wire from
+# there to the root is buffered below.
 foreach port {clk_core clk_axi} {
   set buffer [[lindex [net_loads [port_net $port]] 0] getInst]
   $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  puts "cts: [$buffer getName] behind $port is now a clkbuf_16"
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set margin [dbu 5.0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  puts "cts: [$buffer getName] behind $port is now a clkbuf_16 at ([um $x], [um $y])"
 }
 
 
