@@ -89,3 +89,52 @@ proc report_corner_slack {label} {
     }
   }
 }
+
+# Antenna repair with the fences open
+# The repair's legalization cannot bring a diode into an exclusive fence, to
+# whose group it does not belong, and failed on 527 of 5,558 diodes, which
+# stopped the stage. The fences are therefore opened while the repair runs;
+# then a diode in a fence joins its group if its net has a pin on a cell of
+# that group, and the fences close, so that the legalizer moves the others
+# out: a diode of another net in a fence broke the floorplan check's fence
+# item 444 times (run route_eighth_pass). Returns the number of diodes in the
+# design and the number that joined a fence now.
+proc repair_antennas_in_fences {margin args} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    $region setRegionType INCLUSIVE
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $margin {*}$args
+  set joined 0
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      continue
+    }
+    incr diodes
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm DIODE] getNet]
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set group [lindex [$region getGroups] 0]
+      foreach box [$region getBoundaries] {
+        if {[$inst getGroup] ne "NULL" || $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getInst] getGroup] eq $group} {
+            $group addInst $inst
+            incr joined
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach region [$block getRegions] {
+    $region setRegionType EXCLUSIVE
+  }
+  return [list $diodes $joined]
+}

@@ -6,11 +6,50 @@ set_thread_count $threads
 
 read_corner_views
 read_db $flow_dir/cts.odb
+# tie cells keep a free site on either side (see the placement stage)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use $dont_use
+
+# parasitics of the slow corner
+# The sign-off parasitics come from the kit's maximum extraction rules and its
+# via resistances. Against this stage's estimate on the global routes, nets of
+# 0.01 to 0.2 pF came out with 9 to 18% more capacitance and 15 to 37% more
+# resistance at ss, and the clock delays and slews that the repairs aimed at
+# were short by as much (run route_eighth_pass, 53,414 nets compared). The slow
+# corner's layers therefore get 15% more capacitance and 30% more resistance,
+# and every corner the sign-off cut resistances (via3 3.41 ohm, against 0.38
+# in the platform's table). The trees were built before, on the platform's
+# values.
+proc set_slow_parasitics {{r_scale 1.3} {c_scale 1.15}} {
+  set tech [ord::get_db_tech]
+  set scene [sta::find_scene slow]
+  set r_unit [expr {[sta::distance_ui_sta 1.0] / [sta::resistance_ui_sta 1.0]}]
+  set c_unit [expr {[sta::distance_ui_sta 1.0] / [sta::capacitance_ui_sta 1.0]}]
+  foreach name {li1 met1 met2 met3 met4 met5} {
+    set layer [$tech findLayer $name]
+    set_layer_rc -corner slow -layer $name \
+      -resistance [expr {[est::layer_resistance $layer $scene] * $r_scale * $r_unit}] \
+      -capacitance [expr {[est::layer_capacitance $layer $scene] * $c_scale * $c_unit}]
+  }
+  foreach {via ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    set_layer_rc -via $via -resistance [expr {$ohms / [sta::resistance_ui_sta 1.0]}]
+  }
+  set_wire_rc -signal -corner slow \
+    -resistance [expr {[est::wire_signal_resistance $scene] * $r_scale * $r_unit}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * $c_scale * $c_unit}]
+  set_wire_rc -clock -corner slow \
+    -resistance [expr {[est::wire_clk_resistance $scene] * $r_scale * $r_unit}] \
+    -capacitance [expr {[est::wire_clk_capacitance $scene] * $c_scale * $c_unit}]
+  set met3 [$tech findLayer met3]
+  puts "global_route: slow corner met3 [format %.4g [expr {[est::layer_resistance $met3 $scene] * $r_unit}]] kohm/um\
+    [format %.4g [expr {[est::layer_capacitance $met3 $scene] * $c_unit}]] pF/um, via3\
+    [format %.4g [est::layer_resistance [$tech findLayer via3] $scene]] ohm"
+}
+set_slow_parasitics
 
 # side faces of the turned macros
 # A turned macro's side-face pins lie across met4, and the SRAM views leave
@@ -148,12 +187,23 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# electrical repair
+# Repair leaves constant nets alone, and both modes hold scan_en and
+# scan_mode constant, so the case analysis is lifted while it runs. With it
+# held, 581 of the 837 slew misses at sign-off were scan-enable pins of clock
+# gates (run route_eighth_pass).
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # repair ahead of the routes
 # Global routes come out longer than the placement estimate, so a first
 # repair runs on placement parasitics with margins that stand for the longer
 # routes, and a second one on the routes' own parasitics below.
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30
+repair_electrical
 repair_timing -setup -setup_margin 1.0 -repair_tns 100 -skip_gate_cloning
 join_fences
 detailed_placement
@@ -189,7 +239,7 @@ proc repair_on_routes {name} {
   }
   report_corner_slack "global_route $name routes read"
   global_route -start_incremental
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_electrical
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_gate_cloning
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0.1
@@ -208,40 +258,13 @@ estimate_parasitics -global_routing
 report_corner_slack "global_route before antennas"
 
 # antennas
-# Jumpers first, then diodes beside the gates. The repair's legalization could
-# not bring a diode into an exclusive fence, to whose group it does not
-# belong, and failed on 527 of 5,558 diodes, which stopped the stage. The
-# fences are therefore opened while the repair runs; then each diode in a
-# fence joins its group, the fences close, and the legalizer moves out what
-# the open fences let in. A second repair adds jumpers only, since a diode
-# added then would meet the closed fences again. The SRAM inputs carry the
-# gate area that the grade rules added to their views, so nets into them are
-# repaired too.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
-}
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-set joined 0
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-    continue
-  }
-  incr diodes
-  lassign [$inst getLocation] x y
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {[$inst getGroup] eq "NULL" && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-      }
-    }
-  }
-}
-foreach region [$block getRegions] {
-  $region setRegionType EXCLUSIVE
-}
+# Jumpers first, then diodes beside the gates, with the fences open
+# (repair_antennas_in_fences); the legalizer then moves out what the open
+# fences let in. A second repair adds jumpers only, since a diode added then
+# would meet the closed fences again. The SRAM inputs carry the gate area
+# that the grade rules added to their views, so nets into them are repaired
+# too.
+lassign [repair_antennas_in_fences 30 -allow_congestion] diodes joined
 puts "global_route: $diodes antenna diodes, $joined of them in a fence"
 global_route -start_incremental
 detailed_placement
