@@ -97,7 +97,7 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.key
 	@grep '^global_route' $(FLOW)/global_route.log | tail -12
 
 $(FLOW)/detail_route.key: FORCE | $(FLOW)/global_route.odb
-	$(call key,flow/detail_route.tcl $(LIBRARY),,$(FLOW)/global_route.key)
+	$(call key,flow/detail_route.tcl $(LATE_LIBRARY),,$(FLOW)/global_route.key)
 
 $(FLOW)/route.odb: $(FLOW)/detail_route.key
 	$(call RUN,detail_route) $(OPENROAD) flow/detail_route.tcl > $(FLOW)/detail_route.log
