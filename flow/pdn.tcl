@@ -14,10 +14,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid, pins on the met5 straps
+# The met5 straps stand at a quarter of the pitch that places the turned
+# macros (a pair every 6.8 um), so that those macros still lie under a pair.
+# At the full pitch, via4 carried up to 349% of its derated current limit
+# beside the way-1 SRAMs, whose met4 ring sides cross the straps with one cut
+# at each crossing (run route_eighth_pass).
+set met5_grid_pitch [expr {$met5_pitch / 4}]
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width $met5_width -spacing $met5_spacing -pitch $met5_pitch \
+add_pdn_stripe -grid core -layer met5 -width $met5_width -spacing $met5_spacing -pitch $met5_grid_pitch \
   -offset $met5_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
