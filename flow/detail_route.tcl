@@ -49,6 +49,7 @@ if {$violations} {
   }
   check_placement -verbose
   puts "detail_route: $removed filler and decap cells taken out, $diodes antenna diodes, $joined of them joined a fence now"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose

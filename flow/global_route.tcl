@@ -274,7 +274,11 @@ check_placement -verbose
 
 # decap and filler cells
 # Decaps go in before detailed routing, because added afterwards they can
-# break spacing to wires.
+# break spacing to wires. The tie cells' padding is taken off first: the
+# filler placement ignores it and fills the free sites beside 116 tie cells,
+# and the placement check then fails on the padding (DPL-0033, run
+# route_ninth_pass before this change).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
