@@ -47,11 +47,17 @@ puts "cts: $gates clock gates sized up to sdlclkp_4"
 # A gate drives its whole entry, spread over up to 500 um, so the subtree
 # behind it was two or three levels deep and the gate was clocked up to
 # 2.9 ns ahead of the registers that drive its enable. Each gate is copied,
-# with the same inputs, until every copy drives at most 12 registers that lie
+# with the same inputs, until every copy drives at most 6 registers that lie
 # together, and the copy is placed among them. At 20 registers a copy, its
-# output reached 0.59 ns of slew at the slow corner.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# output reached 0.59 ns of slew at the slow corner. At 12, the copies drove
+# 7 to 12 registers, and all 600 register clock pins over the sign-off
+# command's 150 ps at the typical corner, on placement parasitics, lay behind
+# copies with 8 to 11 (run route_ninth_pass, tree stage; 1,531 pins over at
+# sign-off in run route_eighth_pass). With 6, 60 pins were still over, all
+# but 4 behind copies whose 4 or 5 registers spread over up to 336 um of
+# half-perimeter, so a copy's registers also lie within 120 um.
+proc split_sinks {sinks limit span} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -62,10 +68,13 @@ proc split_sinks {sinks limit} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $dx + $dy <= $span} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set copies 0
@@ -81,7 +90,7 @@ foreach gate [$block getInsts] {
       lappend sinks [list $term $x $y]
     }
   }
-  set groups [split_sinks $sinks 12]
+  set groups [split_sinks $sinks 6 [dbu 120.0]]
   set number 0
   foreach members [lrange $groups 1 end] {
     incr number
