@@ -42,7 +42,9 @@ if {$violations} {
       lappend locked $inst
     }
   }
-  lassign [repair_antennas_in_fences 10] diodes joined
+  # The repair routes the design globally again, and stopped on congestion
+  # without -allow_congestion (GRT-0232, run route_ninth_pass).
+  lassign [repair_antennas_in_fences 10 -allow_congestion] diodes joined
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
