@@ -49,27 +49,34 @@ if {$violations} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # The legalizer leaves in place a diode that the repair put inside a fence
-  # when its net has no pin on the fence's cells (4 diodes, DPL-0008 in the
-  # placement check, run route_ninth_pass). Such a diode joins the fence; the
-  # floorplan check on the final database counts it among the cells in a
-  # fence that are not its own.
+  # The legalizer leaves in place a diode that the repair put across a
+  # fence's edge, or inside a fence whose cells its net does not reach, and
+  # the placement check then stops the stage (DPL-0008 on 4 diodes in run
+  # route_ninth_pass; letting them join the fence made it 7). Such a diode is
+  # taken out again, and its net is left to the antenna report below.
   set strays 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [$inst getGroup] ne "NULL"} {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
       continue
     }
-    lassign [$inst getLocation] x y
+    set cell [$inst getBBox]
+    set stray 0
     foreach region [$block getRegions] {
+      set group [lindex [$region getGroups] 0]
       foreach box [$region getBoundaries] {
-        if {[$inst getGroup] eq "NULL" && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
-          incr strays
+        set overlap [expr {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]}]
+        set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+        if {$overlap && ([$inst getGroup] ne $group || !$inside)} {
+          set stray 1
         }
       }
     }
+    if {$stray} {
+      odb::dbInst_destroy $inst
+      incr strays
+    }
   }
-  puts "detail_route: $strays diodes of other nets joined the fence that they lie in"
+  puts "detail_route: $strays diodes across a fence edge or in a fence of other nets taken out"
   check_placement -verbose
   puts "detail_route: $removed filler and decap cells taken out, $diodes antenna diodes, $joined of them joined a fence now"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
