@@ -22,15 +22,17 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The extraction rules of the platform have one corner; both timing corners
-# read its parasitics.
+# Each timing corner reads the parasitics of its own extraction rules: the
+# kit's maximum rules at ss, its minimum rules at ff.
 proc extract_routes {database name} {
   global flow_dir
   set ::env(EXTRACT_DB) $database
-  set ::env(EXTRACT_SPEF) $flow_dir/$name.spef
-  exec openroad -no_init -exit flow/extract.tcl > $flow_dir/$name.log 2>@1
-  read_spef -corner slow $flow_dir/$name.spef
-  read_spef -corner fast $flow_dir/$name.spef
+  foreach {corner rules} {slow max fast min} {
+    set ::env(EXTRACT_RULES) $rules
+    set ::env(EXTRACT_SPEF) $flow_dir/${name}_$corner.spef
+    exec openroad -no_init -exit flow/extract.tcl > $flow_dir/${name}_$corner.log 2>@1
+    read_spef -corner $corner $flow_dir/${name}_$corner.spef
+  }
 }
 
 extract_routes $flow_dir/route.odb eco_before
@@ -80,8 +82,13 @@ foreach net [concat $trunks $leaves] {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# Repair leaves constant nets alone, and both modes hold scan_en and
+# scan_mode constant, so the case analysis is lifted while the electrical
+# repair runs, as in the global-route stage.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05
@@ -98,6 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 join_fences
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -149,7 +157,9 @@ dict for {name net} $touched {
 puts "eco: $changed new or changed cells, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
-# Decaps go back before the routes, so that the router sees them.
+# Decaps go back before the routes, so that the router sees them. The tie
+# cells' padding is taken off first, as in the global-route stage.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
