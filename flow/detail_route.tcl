@@ -25,9 +25,15 @@ write_db $flow_dir/route_first.odb
 # therefore added once more on the detailed routes. Filler and decap cells
 # make room for them and go back before the router runs again, so that it
 # sees them; every other cell is locked, so that only the diodes move.
+#
+# The repair is switched off for now: in run route_ninth_pass the second
+# routing after it left 219 nets open at sign-off, most of them clock trunks,
+# whose wires it cut short (clk_core from 26.0 to 1.2 um); the repair's own
+# global routing had taken the non-default rule off many of them (GRT-0273).
+set repair_after_routing 0
 set violations [check_antennas -report_file $flow_dir/antenna_first.rpt]
 puts "detail_route: $violations nets break the antenna rules after the first routing"
-if {$violations} {
+if {$violations && $repair_after_routing} {
   set removed 0
   foreach inst [$block getInsts] {
     if {[regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
