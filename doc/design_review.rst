@@ -134,7 +134,9 @@ Findings on the plan
        ``route_fifth_pass`` 144 at 27%, 94 of them on met4, where the clock
        nets of its isolation buffers go. With the gates back on the clock,
        run ``route_seventh_pass`` leaves 50 at 26.57%
-       (runs/route_seventh_pass.rst). Open while any overflow is left
+       (runs/route_seventh_pass.rst), and run ``route_ninth_pass``, with
+       954 clock gate copies against 394, 51 at 26.81%
+       (runs/route_ninth_pass.rst). Open while any overflow is left
    * - 10
      - The plan gave stage C 4 ns. The falling edge, derated macro delay, wire,
        uncertainty, scan-flop setup and clock derate leave 3.4 ns, and 2.8 ns if
