@@ -275,3 +275,25 @@ routes after global routing. Hold is the worst of both corners.
      - 2 router violations after iteration 12; DRC 10 markers (m1.2 3, npc.2 7); LVS clean
      - 840 slew misses at ss (3,412 before), 5,048 antenna diodes, 781,787 um2 of cells
      - route_eighth_pass.rst
+   * - ``route_ninth_pass``
+     - 644a77c RTL (frozen), flow of b2e620a, rebuilt from synthesis
+     - GDS; sign-off stopped after routing and LVS failed
+     - -0.272 (tree), -0.908 (global route)
+     - +2.004 (tree), +0.210 (global route)
+     - 
+     - +0.083 (fast, global route)
+     - 51 (first route)
+     - 1 router violation after the second routing; 219 open nets and 1 short at sign-off
+     - 954 clock gate copies, 5,679 antenna diodes, 48 antenna nets
+     - route_ninth_pass.rst
+   * - ``route_tenth_pass``
+     - 644a77c RTL (frozen), flow of 43a0442; ``route_ninth_pass`` to its first detailed routes
+     - GDS and full sign-off run
+     - -0.908 (global route), -1.146 (sign-off)
+     - +0.210 (global route), +1.713 (sign-off)
+     - -101.3 (sign-off)
+     - +0.068 (fast, sign-off)
+     - 51 (first route)
+     - 1 router violation (met1 short to VDD); DRC 6 markers (npc.2); LVS the same short
+     - 36 slew misses at ss, 302 antenna nets, 4,362 antenna diodes, 821,828 um2 of cells
+     - route_tenth_pass.rst

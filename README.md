@@ -10,10 +10,10 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 644a77c
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The picture is the routed design
-of run `route_eighth_pass` (runs/), whose detailed route ends with two met1
-spacing markers.
+of run `route_tenth_pass` (runs/), whose detailed route ends with one met1
+short to VDD.
 
-![routed design](runs/route_eighth_pass.png)
+![routed design](runs/route_tenth_pass.png)
 
 ## Documents
 
@@ -50,17 +50,17 @@ placement with its timing reports, the floorplan and scan check
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean checkout with an
-empty HOME it passed in 29 minutes at commit a044a9d, most of it in global
-placement, with a detailed-routing job running beside it, and in 40 minutes
-at commit e84245d at low priority beside a detailed-routing and a sign-off
-job (global placement 27 minutes).
+empty HOME it passed in 31 minutes at commit 2ac52af on 7 cores beside a
+global placement, and in 43 minutes at commit b2e620a on 5 cores beside a
+detailed routing and a sign-off job; most of the time goes to global
+placement.
 
 | target | what it does |
 |---|---|
 | `make bench` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `final`, `gds` | the later stages, each from the saved database of the one before |
-| `make eco` | slew, setup and hold repair on the extracted routes of the routed database, with the changed nets routed again; not yet read by `final` |
+| `make eco` | slew, setup and hold repair on the routed database, extracted with the kit's rules, with the changed nets routed again; not read by `final` |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
@@ -85,20 +85,25 @@ tests/cases/ that it must reject.
 | scripts/check_current_density.py | grid current density from the sign-off currents against the derated limits |
 | scripts/check_floorplan.tcl | utilization over the L, keep-outs, pin sides, macro orientation, chains, layers |
 
+scripts/typical_clock_slew.tcl is a diagnosis session, not a check: it counts
+register clock pins over 150 ps at the typical corner on a database's
+placement parasitics, by driver.
+
 ## State
 
-The layout and sign-off figures below come from run `route_eighth_pass`:
-`make signoff` at commit c084a5a (landed as 5316a7d), which balances the
-clock skew after the tree and repairs slew on the global routes with 30% of
-margin, from the tree-stage database of run `route_seventh_pass` through
-routing, GDS, the sign-off command and the own checks. Placement and the
-tree come from the same flow: the frozen RTL of commit 644a77c (49,837 cells
-synthesized) placed as in run `route_fifth_pass` (also reached in CI at
-commit a044a9d), and the tree of run `route_seventh_pass` at commit b05f32a.
-The floorplan and current-density checks on its databases were run again
-after fixes (see Open). Bench, coverage and mutant figures come from the same
-sign-off run, on the testbench of commit 2271715. The ECO stage (`make eco`)
-is not in the chain, see Open.
+The layout and sign-off figures below come from run `route_tenth_pass`: a
+full rebuild from synthesis with the flow of commit 43a0442, which routes
+once and leaves the antennas after detailed routing unrepaired, through GDS,
+the sign-off command and the own checks. The stages up to the first
+detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
+the same keys), whose antenna repair after routing left 219 nets open at
+sign-off (runs/route_ninth_pass.rst); the detailed-route stage of run
+`route_tenth_pass` ran from the saved first routes of that run
+(runs/route_tenth_pass.rst). Bench, coverage and mutant figures come from the
+sign-off run of `route_eighth_pass` on the testbench of commit 2271715, and
+those checks passed again in run `route_tenth_pass`. Placement figures come
+from run `route_fifth_pass` unless a row says otherwise. The ECO stage
+(`make eco`) is not in the chain, see Open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -106,33 +111,33 @@ is not in the chain, see Open.
 | load latency, hit or buffer-served | at most 4 cycles | 4 cycles | bench `workload` |
 | coverage | 90% of lines and branches | 99.86% lines, 98.34% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
-| cells | about 36,000 | 49,837 at `MISS_DEPTH` 2 | synthesis; runs/miss_depth.rst for the depth |
+| cells | about 36,000 | 49,829 synthesized at `MISS_DEPTH` 2 | synthesis, run `route_tenth_pass`; runs/miss_depth.rst for the depth |
 | die side S | about 2.62 mm | 2.7780 mm | floorplan |
-| utilization over the L | 46% | 46.05% at floorplan, 46.92% placed | floorplan, `check_floorplan` |
+| utilization over the L | 46% | 46.05% at floorplan, 46.92% placed | floorplan, `check_floorplan` (run `route_fifth_pass`) |
 | setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -0.278 ns (2.1%), TNS -3.9 ns | placement, also in CI at 2271715 |
 | setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.369 ns | placement |
 | stage C, placed | at least 0 | +0.090 ns | placement |
-| setup after the tree, slow | at least 0 | -0.179 ns clk_core, +2.493 ns clk_axi | clock-tree stage |
-| hold after the tree, fast | at least 0 | +0.033 ns clk_core, +0.051 ns clk_axi | clock-tree stage |
-| setup on the global routes, slow | at least 0 | -0.723 ns clk_core, +0.258 ns clk_axi, after two repair rounds on the routes (-2.001 ns and +1.581 ns before them) | global-route stage |
-| global-route overflow | none | 50 gcell edges at 26.57% usage on the first route; the incremental rounds after it print no table and end with congestion left | global-route stage |
-| detailed routing | no violation | 2 met1 spacing markers after iteration 12 (none in run `route_seventh_pass`) | detailed-route stage |
-| sign-off setup, slow, extracted | at least 0 | -1.600 ns clk_core (1,590 of 27,122 endpoints, TNS -762.2 ns), +0.465 ns clk_axi | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.284 and +3.366 ns clk_core, +4.840 and +6.654 ns clk_axi in func | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.048 ns (clk_core, fast), +0.099 ns typical, +0.206 ns slow | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 840 pins over 1 ns at ss (worst 3.341 ns; 3,412 in run `route_seventh_pass`), 23 over capacitance | sign-off `electrical` |
-| clock slew at the typical corner | 150 ps | 1,531 of 13,101 clock pins over, worst 332 ps | sign-off `clocks` |
-| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass: 0.140 ns and 0.144 ns at ss | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.555 ns slow, 0.212 ns fast; clk_axi 0.222 ns slow, 0.081 ns fast | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 80 clk_core pins over (worst 0.663 ns), 3 clk_axi pins (worst 0.521 ns), slow corner; fast passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 2,785 of 2,795 trunk nets fail with wires on met1 or met2; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 311 nets, worst ratio 976 against 400 | sign-off `antenna` |
-| router check | no marker | 2 met1 spacing markers | sign-off `routing` |
-| DRC | no marker | 10 markers: m1.2 3 at the router's markers, npc.2 7 beside tie cells | sign-off `drc` |
-| LVS | clean | clean | sign-off `lvs` |
-| grid current density | within the derated limits | met1 to met5 pass; via4 up to 349% (VDD) and 306% (VSS) beside the way-1 SRAMs; 4 li1 segments of each supply not judged | `check_current_density` |
-| IR drop | 2% | 0.044% VDD, 0.041% VSS (static, ideal supplies at the met5 pins) | sign-off `ir` |
-| power | | 148.28 mW, workload at the typical corner | sign-off `power` |
+| setup after the tree, slow | at least 0 | -0.272 ns clk_core, +2.004 ns clk_axi | clock-tree stage |
+| hold after the tree, fast | at least 0 | +0.041 ns clk_core, +0.052 ns clk_axi | clock-tree stage |
+| setup on the global routes, slow | at least 0 | -0.908 ns clk_core, +0.210 ns clk_axi, after two repair rounds on the routes (-1.587 ns and +0.420 ns on the first route) | global-route stage |
+| global-route overflow | none | 51 gcell edges at 26.81% usage on the first route; the incremental rounds after it print no table | global-route stage |
+| detailed routing | no violation | 1: a met1 short between VDD and a signal net after iteration 12 | detailed-route stage |
+| sign-off setup, slow, extracted | at least 0 | -1.146 ns clk_core (490 of 27,865 endpoints, TNS -101.3 ns), +1.713 ns clk_axi, -0.519 ns at ports, func | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.393 and +3.669 ns clk_core, +5.623 and +7.121 ns clk_axi in func | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.068 ns (clk_core, fast), +0.132 ns typical, +0.310 ns slow | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 36 pins over 1 ns at ss (worst 1.364 ns; 840 in run `route_eighth_pass`), 7 over capacitance at ss (worst 78.71 fF against 27.56 fF) | sign-off `electrical` |
+| clock slew at the typical corner | 150 ps | pass (1,531 pins over in run `route_eighth_pass`) | sign-off `clocks` |
+| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass | sign-off `clocks` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.498 ns slow, 0.193 ns fast; clk_axi 0.250 ns slow, 0.091 ns fast | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 18 clk_core pins over at ss (worst 0.516 ns, at `wire16130/A`), both modes; clk_axi passes (0.475 ns); fast passes | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 3,645 of the 3,665 trunk nets fail, 3,137 of them with no met3 or met4 wire; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 302 nets (first listed ratio 987.68 against 400 on met1) | sign-off `antenna` |
+| router check | no marker | 1 met1 short (VDD) | sign-off `routing` |
+| DRC | no marker | 6 markers, npc.2, at and2_0 cells beside o21ai_0 or decap cells (3 looked at), none at a tie cell | sign-off `drc` |
+| LVS | clean | 1 short, VDD with a signal net, at the router's marker; no open | sign-off `lvs` |
+| grid current density | within the derated limits | met1 to met5 and the lower vias pass (met4 71%); via4 up to 201% on 16 VDD and 14 VSS segments near (2027, 300) um | `check_current_density` |
+| IR drop | 2% | pass | sign-off `ir` |
+| power | | 156.54 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 x 2,765 on clk_core, 3 x 510 and 1 x 511 on clk_axi | placement |
@@ -151,22 +156,15 @@ Closed:
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
 - `make signoff` ran every check in both modes and the own scripts on runs
-  `route_seventh_pass` and `route_eighth_pass`. Sign-off `design`, `size`,
-  `structure`, `bench`, `crossings`, `equiv`, `coverage`, `grid`,
-  `parasitics`, `corners`, `gatesim` (24 of 24), `placement`, `power`,
-  `macros`, `exceptions`, `constrained`, `sdc`, `lvs`, `ir`, `mutants`, `rtl`
-  and `goals` pass in both, and so do the scan shift through all eight
-  chains, the X check and the SDC check.
-- Clock skew within each domain (`check_clock_skew`): 0.555 ns on clk_core
-  and 0.222 ns on clk_axi at the slow corner on the sign-off parasitics of run
-  `route_eighth_pass`, and port skew at sign-off (0.140 and 0.144 ns), since
-  the clock gates stay on the clock and about 2,500 clock delay cells, chosen
-  on placement parasitics, bring each clock's sink groups within 0.2 ns
-  (runs/route_seventh_pass.rst).
-- LVS clean, and the turned way-0 macros no longer draw router or DRC markers,
-  since they move onto a met4 line after placement (commit 1f49c0e); the
-  router check passed in runs `route_sixth_pass` and `route_seventh_pass`.
-- Hold at sign-off, in both modes at every corner (worst +0.048 ns), since
+  `route_seventh_pass`, `route_eighth_pass` and `route_tenth_pass`. In run
+  `route_tenth_pass` sign-off `design`, `size`, `structure`, `bench`,
+  `equiv`, `crossings`, `coverage`, `parasitics`, `placement`, `corners`,
+  `power`, `exceptions`, `constrained`, `sdc`, `gatesim` (24 of 24), `ir`,
+  `macros`, `mutants`, `rtl` and `grid` pass.
+- Clock slew at the typical corner (sign-off `clocks`), since each clock gate
+  copy drives at most 6 registers within 120 um (954 copies; run
+  `route_tenth_pass`).
+- Hold at sign-off, in both modes at every corner (worst +0.068 ns), since
   global routing repairs hold on the routes' own parasitics.
 - Scan: eight chains stitched by location, balanced within each domain, none
   across domains.
@@ -174,73 +172,47 @@ Closed:
   `make signoff`.
 
 Open:
-- Not signed off. The sign-off run of `route_eighth_pass` ends `SIGNOFF FAIL`
-  with 23 checks passed; it read the pending file of commit b05f32a, so `drc`
-  and `clocks` failed on the rows of DRC m4.1 and m4.2 and of the port skew,
-  which run `route_seventh_pass` had shown to pass (removed since), and on
-  the three new m1.2 markers; routing, antenna, slack and electrical are
-  open. Every miss stands in signoff/pending with its figure.
-- Setup: -1.600 ns on clk_core at the slow corner on extracted parasitics
-  (1,590 endpoints, TNS -762.2 ns; clk_axi passes with +0.465 ns). The worst
-  path runs from `lookup_address` into the enable of a miss-buffer gate copy,
-  whose clock pin lies ahead of its registers by the gate's own delay; the
-  next ones run through the lookup into the LRU bits. Global routing repairs
-  twice on its own routes and reaches -0.723 ns there; the detailed routes
-  lose the rest. The skew balancing took the mean clock arrival of the
-  clk_core port registers at the slow corner from 4.48 to 5.28 ns, so
-  the late and early derates act on more unshared clock path: in run
-  `route_seventh_pass` the launch and capture clocks of the worst path,
-  balanced on placement parasitics, lay 0.93 ns apart at sign-off with the
-  derates (run `route_sixth_pass`, before the balancing: -1.479 ns, with 2 ns
-  lost to a gate copy).
+- Not signed off. The sign-off run of `route_tenth_pass` ends `SIGNOFF FAIL` with 22 checks passed; failed: routing, drc, lvs, clocks; open: antenna, slack, electrical; it
+  read the pending file of commit 43a0442, whose rows for the clock slew and
+  the met1 spacing markers no longer matched anything (removed since), and
+  which did not list the met1 short. Every miss of that run now stands in
+  signoff/pending with its figure.
+- Setup: -1.146 ns on clk_core at the slow corner on extracted parasitics
+  (490 endpoints, TNS -101.3 ns), from `u_core_check/config_index[1]` into the
+  response data register `core_rsp_rdata[11]`, and -0.519 ns at ports;
+  clk_axi passes with +1.713 ns. The repair rounds on the global routes read
+  -0.142 and -0.160 ns on their own estimate, but -1.571 and -0.781 ns once
+  the changed nets were routed again, and the stage ended at -0.908 ns.
 - The ECO stage (`make eco`) repairs on the extracted routes and routes the
-  changed nets again. Run on the routes of the flow of a044a9d, it read
-  -8.341 ns afterwards; its worst path runs through a placement buffer that
-  drives 1.121 pF of a rerouted net, and the extraction left 143 drivers
-  without parasitics and 140 with part of their net missing, while the clock
-  arrivals were as before (runs/route_sixth_pass.rst). The stage is not in
-  the chain.
-- Slew and capacitance: 840 pins over 1 ns at the slow corner (3,412 with the
-  10% margin of run `route_seventh_pass`), worst 3.341 ns at a way-1 check
-  macro data input, then antenna diode pins on long nets; 23 pins over
-  capacitance, most on the read-data outputs of a way-1 data macro.
-- Routing: the router left 2 met1 spacing markers in run `route_eighth_pass`,
-  which DRC also finds (3 m1.2 markers); run `route_seventh_pass`, with the
-  same tree and 10% of repair margin, routed clean.
-- Clock trees: tree slew over 0.5 ns on 80 clk_core pins (worst 0.663 ns at
-  the input of the first buffer behind the clk_core port) and 3 clk_axi pins,
-  and the sign-off clock slew at the typical corner over its 150 ps on 1,531
-  pins (worst 332 ps). The trunk nets are routed partly on met1 and met2
-  (`check_trunks`, 2,785 of 2,795 fail), because the router does not hold
-  clock nets to the layers of global routing; 2,426 of them, most of them the
-  short nets from a delay cell to the driver beside it, have no met3 or met4
-  wire at all. Every trunk has the clock_trunk rule.
-- Two own checks stopped in make and were run again outside it after fixes:
-  the floorplan check, whose clock tracing did not pass through a delay cell
-  (fixed in commit dae3374, runs `route_seventh_pass` and
-  `route_eighth_pass`), and the current-density check, which stopped on 4
-  li1 segments of each supply in the current files of run `route_eighth_pass`
-  (fixed in commit c9f2bda: a layer without a limit now fails and the
-  others are judged).
-- Global-route overflow: 50 edges on the first route (design-review finding
-  9), down from 8,149 in run `route_first_pass`.
-- Grid current density: via4 carries up to 349% of its derated limit on VDD
-  and 306% on VSS beside the way-1 SRAMs (`check_current_density`); li1 is
-  not judged; the other layers pass.
-- Antennas: 311 nets after routing. Diodes are inserted in global routing
-  with the checker fences opened for the repair, and no repair runs after
-  detailed routing. 99 diodes in core_checker and 345 in axi_checker sit on
-  nets of other cells, so the floorplan check on the final database fails its
-  fence item (`check_floorplan_final.fences`).
-- DRC: 7 npc.2 markers beside tie cells, and the 3 m1.2 markers above.
-- conb_1 tie cells are not padded, because the legalizer crashes on the padding
-  once ties are split per load; npc.2 beside them is left to DRC.
+  changed nets again. Tried on the routes that run `route_tenth_pass` signs
+  off, it read -1.146 ns on its own extraction before, -0.418 ns on its
+  estimate after the repair, and -1.598 ns on the routes afterwards, with
+  hold at ff at -0.066 ns: a split buffer that it added drives 0.173 pF
+  (runs/route_ninth_pass.rst). The stage is not in the chain.
+- Slew and capacitance: 36 pins over 1 ns at the slow corner (worst 1.364 ns);
+  7 pins over capacitance at ss, 6 at tt and ff, on read-data outputs of the
+  way-1 macros (worst 78.71 fF against 27.56 fF), whose cause was not traced.
+- Routing: the router left 1 met1 short between VDD and
+  `u_core_main/_00175_` at (830.07, 1428.00), which the routing and LVS
+  checks report.
+- Fences: 93 cells in core_checker and 243 in axi_checker are not checker
+  cells (`check_floorplan_final.fences`); in run `route_eighth_pass` all such
+  cells were antenna diodes, and these were not traced.
+- Antennas: 302 nets after routing. Diodes are inserted in global routing
+  with the checker fences opened for the repair. A repair after detailed
+  routing, with a second routing, took the count to 48 in run
+  `route_ninth_pass` but left 219 nets open, most of them clock trunks whose
+  wires the second routing cut short; it is switched off (commit 43a0442).
+- Clock trees: tree slew over 0.5 ns at ss on 18 clk_core pins (worst 0.516 ns at `wire16130/A`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,645 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,137 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all. Every trunk has the clock_trunk rule.
+- Global-route overflow: 51 edges on the first route (design-review finding
+  9).
+- Grid current density: via4 carries up to 201% of its derated limit (0.836 mA through one cut) on 16 VDD and 14 VSS segments near (2027, 300) um, after the met5 straps moved to 6.8 um (349% beside the way-1 SRAMs in run `route_eighth_pass`); the other layers pass, and the current files hold no li1 segment now.
+- DRC: 6 npc.2 markers; the three looked at lie at and2_0 cells beside o21ai_0 or decap cells, none beside a tie cell, since tie cells are now padded (7 beside ties in run `route_eighth_pass`).
 - Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI took 29 minutes on a clean checkout (commit a044a9d), most of them in
-  global placement, over the 20-minute aim (40 minutes at commit e84245d
-  beside other jobs).
+- CI took 31 and 43 minutes on a clean checkout beside other jobs, over the
+  20-minute aim.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
