@@ -103,21 +103,19 @@ $(FLOW)/route.odb: $(FLOW)/detail_route.key
 	$(call RUN,detail_route) $(OPENROAD) flow/detail_route.tcl > $(FLOW)/detail_route.log
 	@grep -E 'Number of violations|Total wire length' $(FLOW)/detail_route.log | tail -3
 
-$(FLOW)/final.key: FORCE | $(FLOW)/route.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/detail_route.key)
-
-$(FLOW)/final.odb: $(FLOW)/final.key
-	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
-
-# timing ECO
-# The ECO stage runs on the routed database beside the final stage and is not
-# yet part of the chain that make signoff builds.
+# timing and antenna ECO on the routed database
 $(FLOW)/eco.key: FORCE | $(FLOW)/route.odb
-	$(call key,flow/eco.tcl flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/detail_route.key)
+	$(call key,flow/eco.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/detail_route.key)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.key
 	$(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log
-	@grep -E '^eco' $(FLOW)/eco.log | tail -20
+	@grep -E '^eco' $(FLOW)/eco.log | tail -30
+
+$(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
+
+$(FLOW)/final.odb: $(FLOW)/final.key
+	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
 
 # GDS
 # KLayout finds the views by the paths in its technology file, which are

@@ -2,15 +2,17 @@ source flow/common.tcl
 source flow/library.tcl
 source flow/scan.tcl
 source flow/corners.tcl
+source flow/eco_procs.tcl
 set_thread_count $threads
 
-# Timing ECO on the routed design
+# Timing and antenna ECO on the routed design
 #
-# The routes came out longer than the placement estimate, so slew, setup and
-# hold are repaired once more on the routed wires' own parasitics: the
-# wires are extracted, repair changes or adds cells, only new and changed
-# cells move, the nets whose pins changed lose their wires, and the router
-# routes those again on top of the rest.
+# The routes came out longer than the global-route estimate, and some nets
+# break the antenna rules, so both are repaired on the routed database:
+# antenna diodes go on the nets that the check names, slew, setup and hold are
+# repaired on the routed wires' own parasitics, only new and changed cells
+# move, the nets whose pins changed lose their wires, and one detailed
+# routing routes those again on top of the rest.
 
 read_corner_views
 read_db $flow_dir/route.odb
@@ -19,50 +21,32 @@ read_mode func
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use $dont_use
+set_dont_use sky130_fd_sc_hd__and2_0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-# Each timing corner reads the parasitics of its own extraction rules: the
-# kit's maximum rules at ss, its minimum rules at ff.
-proc extract_routes {database name} {
-  global flow_dir
-  set ::env(EXTRACT_DB) $database
-  foreach {corner rules} {slow max fast min} {
-    set ::env(EXTRACT_RULES) $rules
-    set ::env(EXTRACT_SPEF) $flow_dir/${name}_$corner.spef
-    exec openroad -no_init -exit flow/extract.tcl > $flow_dir/${name}_$corner.log 2>@1
-    read_spef -corner $corner $flow_dir/${name}_$corner.spef
-  }
-}
 
 extract_routes $flow_dir/route.odb eco_before
 report_corner_slack "eco before"
 puts "eco before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# what each cell and net was before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# what each cell, net and clock rule was before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set pins_before {}
+set rules_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules_before [$net getName] $rule
+    }
   }
 }
 
-# Filler and decap cells leave room for the repair and are placed again after it.
+# Filler and decap cells leave room for the repair and go back after it.
 set removed 0
 foreach inst [$block getInsts] {
   if {[regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
@@ -72,34 +56,80 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed filler and decap cells removed"
 
+# antennas
+# The repair reads the detailed routes and adds diodes; every other cell is
+# locked while the legalizer places them. It routes the design globally
+# again, and stopped on congestion without -allow_congestion (GRT-0232, run
+# route_ninth_pass).
+set violations [check_antennas -report_file $flow_dir/eco_antenna_before.rpt]
+puts "eco: $violations nets break the antenna rules before the repair"
+set locked [lock_placed_cells]
+lassign [repair_antennas_in_fences 10 -allow_congestion] diodes joined
+# tie cells keep a free site on either side (see the placement stage)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+unlock_cells $locked
+puts "eco: [remove_stray_diodes] diodes across a fence edge or in a fence of other nets taken out"
+check_placement -verbose
+puts "eco: $diodes antenna diodes, $joined of them joined a fence now"
+
 # The clock trees stay as built. Left free, the repair rebuilt the buffers on
 # the clk_core port net, and extraction then wrote that net with no pins.
 lassign [clock_network {clk_core clk_axi}] trunks leaves
 foreach port {clk_core clk_axi} {
   lappend trunks [port_net $port]
 }
-foreach net [concat $trunks $leaves] {
+set clock_nets [concat $trunks $leaves]
+foreach net $clock_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
 # Repair leaves constant nets alone, and both modes hold scan_en and
-# scan_mode constant, so the case analysis is lifted while the electrical
-# repair runs, as in the global-route stage.
+# scan_mode constant, so the case analysis is lifted while the electrical and
+# hold repairs run, as in the global-route stage.
+#
+# Setup repair resizes, swaps pins, removes and inserts buffers along a path,
+# but neither splits loads nor copies gates: in the ECO trial of run
+# route_ninth_pass a split buffer beside its driver came to drive 0.173 pF
+# over 600 um of route to its loads, far more than the repair's estimate of
+# the new net, and the worst slack went from -1.146 to -1.598 ns once the
+# changed nets were routed.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.05
+# The trial's hold margin of 0.05 ns left -0.066 ns at ff on the new routes.
+repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_corner_slack "eco estimate"
 
-# Only new and changed cells move; the rest are locked around the legalizer.
+# npc.2: the nitride cut of and2_0 has a notch 0.16 um from the cell's left
+# edge, and a left neighbour whose cut reaches its right edge there (o21ai_0,
+# decap_12) leaves a gap under the rule's 0.27 um: 6 markers in run
+# route_tenth_pass, each at an and2_0 with such a neighbour. No other cell of
+# the library has a notch that close to its left edge except the tie cell,
+# which is padded. Every and2_0 becomes an and2_1, whose cut is a plain
+# rectangle across the cell, of the same width and function.
+set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+    $inst swapMaster $and2_1
+    incr swapped
+  }
+}
+puts "eco: $swapped and2_0 cells made and2_1"
+
+# Only new and changed cells and tie cells move (see lock_placed_cells); the
+# rest are locked around the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master
+      && $master ne "sky130_fd_sc_hd__conb_1" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -107,12 +137,11 @@ foreach inst [$block getInsts] {
 join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement -verbose
 
-# nets whose pins changed or moved lose their wires
+# Nets whose pins changed or moved lose their wires: the new diodes' nets,
+# the repaired nets and the nets of moved cells.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -138,12 +167,30 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The clock port nets are routed afresh as well. The router reroutes them
-# anyway, and a port net that it patched in place came out with a wire that
-# does not start at its port, so that extraction wrote it without pins
-# (RCX-0114, ODB-0395) and the timing report stopped on the parasitics.
-foreach port {clk_core clk_axi} {
-  set net [port_net $port]
+# The nets that the first routing left with a violation are routed afresh.
+foreach name [drc_report_nets $flow_dir/route_drc.rpt] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
+  }
+}
+# Every clock net is routed afresh as well. The router, run again on a routed
+# database, cut clock nets short and left them open: in the ECO trial of run
+# route_ninth_pass clkhang_3_net, whose pins lie 230 um apart, kept 76.65 um
+# of its 232.22 um although the repair did not touch it, and the second
+# routing of that run left 219 nets open, most of them clock nets. The first
+# routing, from no wires, left none open. The global routing of the antenna
+# repair also took the non-default rule off some clock nets to ease congestion
+# (GRT-0273); they get it back.
+set restored 0
+dict for {name rule} $rules_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $rule
+    incr restored
+  }
+}
+foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
 set rerouted 0
@@ -154,7 +201,7 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-puts "eco: $changed new or changed cells, $rerouted nets to route again"
+puts "eco: $changed new or changed cells, $rerouted nets to route again, [llength $clock_nets] of them clock nets, $restored clock rules restored"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
 # Decaps go back before the routes, so that the router sees them. The tie
@@ -164,7 +211,10 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
+# The router runs alone, as in the detailed-route stage.
+set_thread_count 14
 detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12
+set_thread_count $threads
 
 set violations [check_antennas -report_file $flow_dir/eco_antenna.rpt]
 puts "eco: $violations nets break the antenna rules"
@@ -179,9 +229,28 @@ foreach net [$block getNets] {
 }
 puts "eco: $empty nets without pins removed"
 
-# The database is kept under another name until the report has read it back,
-# so that a failed report leaves it for a look.
+# The routed database is saved before the checks below, so that a failed
+# check leaves it for a look.
 write_db $flow_dir/eco_routed.odb
+
+# Open routes, counted by flow/route_opens.py against the database before the
+# ECO and the list of nets routed again. The stage goes on where it finds
+# some, since sign-off reports them, but stops where the script does not run.
+set file [open $flow_dir/eco_rerouted.txt w]
+puts $file [join [dict keys $touched] \n]
+close $file
+catch {exec openroad -python -exit flow/route_opens.py $flow_dir/eco_routed.odb $flow_dir/route.odb \
+  $flow_dir/eco_rerouted.txt 2>@1} report
+foreach line [split $report \n] {
+  if {[string match route_opens:* $line]} {
+    puts "eco: $line"
+  }
+}
+if {![regexp {route_opens: \d+ nets not routed again} $report]} {
+  error "eco: the open-route check did not run: $report"
+}
+
+# The database keeps its other name until the report has read it back.
 extract_routes $flow_dir/eco_routed.odb eco_after
 report_corner_slack "eco"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

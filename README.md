@@ -60,7 +60,7 @@ placement.
 | `make bench` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `final`, `gds` | the later stages, each from the saved database of the one before |
-| `make eco` | slew, setup and hold repair on the routed database, extracted with the kit's rules, with the changed nets routed again; not read by `final` |
+| `make eco` | antenna diodes, slew, setup and hold repair on the routed database, extracted with the kit's rules, and one more detailed routing of the changed nets and every clock net; `final` reads its database |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
