@@ -9,10 +9,19 @@ set_thread_count $threads
 #
 # The routes came out longer than the global-route estimate, and some nets
 # break the antenna rules, so both are repaired on the routed database:
-# antenna diodes go on the nets that the check names, slew, setup and hold are
-# repaired on the routed wires' own parasitics, only new and changed cells
-# move, the nets whose pins changed lose their wires, and one detailed
-# routing routes those again on top of the rest.
+# antenna diodes go on the nets that the check names, and slew, setup and hold
+# are repaired on the routed wires' own parasitics; only new and changed
+# cells move. The design is then routed globally and in detail once more from
+# no wire, as in the global- and detailed-route stages.
+#
+# Routing only the changed nets on top of the others failed twice. In run
+# route_eleventh_pass the global routing of this session, run with the clock
+# trunks' non-default rule in place, sent nets round half the die (a net
+# between pins 500 um apart got guides over 1.5 by 2 mm and 6.85 mm of wire)
+# and the tree's nets with them (clock skew near 2 ns); the router, run again
+# on the old wires, had left 66 nets open in the ECO trial of run
+# route_ninth_pass, most of them clock nets, whose wires lay outside their new
+# guides.
 
 read_corner_views
 read_db $flow_dir/route.odb
@@ -22,23 +31,26 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use $dont_use
 set_dont_use sky130_fd_sc_hd__and2_0
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+# global routing as in the global-route stage, which gives the reasons
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 
 extract_routes $flow_dir/route.odb eco_before
 report_corner_slack "eco before"
 puts "eco before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# what each cell, net and clock rule was before the repair
+# what each cell was before the repair, and the nets' non-default rules
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pins_before {}
 set rules_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
       dict set rules_before [$net getName] $rule
@@ -55,6 +67,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $removed filler and decap cells removed"
+
+# The trunks' non-default rule is off during global routing and back for the
+# detailed routing, as in the global-route stage.
+dict for {name rule} $rules_before {
+  [$block findNet $name] setNonDefaultRule NULL
+}
 
 # antennas
 # The repair reads the detailed routes and adds diodes; every other cell is
@@ -140,69 +158,30 @@ detailed_placement
 unlock_cells $locked
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires: the new diodes' nets,
-# the repaired nets and the nets of moved cells.
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Pin swaps and buffers at ports change a net's pins without moving a cell.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
-# The nets that the first routing left with a violation are routed afresh.
-foreach name [drc_report_nets $flow_dir/route_drc.rpt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched $name $net
-  }
-}
-# Every clock net is routed afresh as well. The router, run again on a routed
-# database, cut clock nets short and left them open: in the ECO trial of run
-# route_ninth_pass clkhang_3_net, whose pins lie 230 um apart, kept 76.65 um
-# of its 232.22 um although the repair did not touch it, and the second
-# routing of that run left 219 nets open, most of them clock nets. The first
-# routing, from no wires, left none open. The global routing of the antenna
-# repair also took the non-default rule off some clock nets to ease congestion
-# (GRT-0273); they get it back.
-set restored 0
-dict for {name rule} $rules_before {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $rule
-    incr restored
-  }
-}
-foreach net $clock_nets {
-  dict set touched [$net getName] $net
-}
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion
+
+# Every wire goes, the trunks get their rule back, and the router routes the
+# whole design on the new guides.
 set rerouted 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "eco: $changed new or changed cells, $rerouted nets to route again, [llength $clock_nets] of them clock nets, $restored clock rules restored"
-global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+set restored 0
+dict for {name rule} $rules_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+    incr restored
+  }
+}
+puts "eco: $rerouted nets lost their wires, $restored trunk rules restored"
 
 # Decaps go back before the routes, so that the router sees them. The tie
 # cells' padding is taken off first, as in the global-route stage.
@@ -233,20 +212,16 @@ puts "eco: $empty nets without pins removed"
 # check leaves it for a look.
 write_db $flow_dir/eco_routed.odb
 
-# Open routes, counted by flow/route_opens.py against the database before the
-# ECO and the list of nets routed again. The stage goes on where it finds
-# some, since sign-off reports them, but stops where the script does not run.
-set file [open $flow_dir/eco_rerouted.txt w]
-puts $file [join [dict keys $touched] \n]
-close $file
-catch {exec openroad -python -exit flow/route_opens.py $flow_dir/eco_routed.odb $flow_dir/route.odb \
-  $flow_dir/eco_rerouted.txt 2>@1} report
+# Open routes, counted by flow/route_opens.py. The stage goes on where it
+# finds some, since sign-off reports them, but stops where the script does
+# not run.
+catch {exec openroad -python -exit flow/route_opens.py $flow_dir/eco_routed.odb 2>@1} report
 foreach line [split $report \n] {
   if {[string match route_opens:* $line]} {
     puts "eco: $line"
   }
 }
-if {![regexp {route_opens: \d+ nets not routed again} $report]} {
+if {![regexp {route_opens: \d+ nets with less wire} $report]} {
   error "eco: the open-route check did not run: $report"
 }
 

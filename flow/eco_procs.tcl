@@ -1,17 +1,5 @@
 # Procedures of the ECO stage
 
-# The pins of a net, as sorted instance/pin and port names.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # Each timing corner reads the parasitics of its own extraction rules: the
 # kit's maximum rules at ss, its minimum rules at ff. Extraction runs in a
 # session of its own (see flow/extract.tcl).
@@ -78,19 +66,4 @@ proc remove_stray_diodes {} {
     }
   }
   return $strays
-}
-
-# The signal nets named in a detailed router's violation report.
-proc drc_report_nets {report} {
-  set names {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  return $names
 }

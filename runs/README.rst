@@ -297,3 +297,14 @@ routes after global routing. Hold is the worst of both corners.
      - 1 router violation (met1 short to VDD); DRC 6 markers (npc.2); LVS the same short
      - 36 slew misses at ss, 302 antenna nets, 4,362 antenna diodes, 821,828 um2 of cells
      - route_tenth_pass.rst
+   * - ``route_eleventh_pass``
+     - 644a77c RTL (frozen), flow of 8bfee09; ECO stage on the first detailed routes of ``route_ninth_pass``
+     - ECO stage; sign-off stopped after 6 minutes
+     - -1.146 before, -0.418 (ECO estimate), -2.748 after (own extraction)
+     - +0.514 before, +0.497 after (own extraction)
+     - 
+     - -0.609 (slow), -0.246 (fast), own extraction
+     - not reported
+     - 0 router violations after iteration 12; nets detoured by up to 6.3 mm
+     - 1,317 more antenna diodes, 52 antenna nets, 333 slew misses
+     - route_eleventh_pass.rst
