@@ -308,3 +308,14 @@ routes after global routing. Hold is the worst of both corners.
      - 0 router violations after iteration 12; nets detoured by up to 6.3 mm
      - 1,317 more antenna diodes, 52 antenna nets, 333 slew misses
      - route_eleventh_pass.rst
+   * - ``route_twelfth_pass``
+     - 644a77c RTL (frozen), flow of d3a77bc; ECO stage on the first detailed routes of ``route_ninth_pass``, routed again from no wire
+     - GDS and full sign-off run
+     - -0.418 (ECO estimate), -0.522 (sign-off)
+     - +1.415 (sign-off)
+     - -11.57 (sign-off)
+     - +0.093 (fast, sign-off)
+     - not reported (the ECO's global routing prints no table)
+     - 0 router violations; DRC and LVS clean
+     - 22 slew misses at ss, 166 antenna nets, 5,679 antenna diodes, 827,606 um2 of cells
+     - route_twelfth_pass.rst

@@ -67,6 +67,11 @@ The verdict is ``SIGNOFF FAIL`` with 22 checks passed; failed: routing, drc, lvs
 Per-clock slacks are the worst setup and hold checks whose endpoint register
 is clocked by that clock, read from the command's timing tables
 (``timing/MODE/CORNER/sta.tsv``); ports are the output and input budgets.
+Correction (run ``route_twelfth_pass``): the -0.519 ns in the ports column
+is not a port budget. It is the worst of 63 clock-gate enable inputs (the
+GATE pins of ``u_core_check/u_miss_buffer`` gate copies) on clk_core, which
+the reading of the tables put under ports because a clock gate has no
+register clock pin there; no port path failed.
 The worst setup path runs from ``u_core_check/config_index[1]`` into
 ``u_core_check/core_rsp_rdata[11]``, a response data register of the
 checker copy.

@@ -10,10 +10,10 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 644a77c
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The picture is the routed design
-of run `route_tenth_pass` (runs/), whose detailed route ends with one met1
-short to VDD.
+of run `route_twelfth_pass` (runs/), whose routes pass the sign-off command's
+router, DRC and LVS checks.
 
-![routed design](runs/route_tenth_pass.png)
+![routed design](runs/route_twelfth_pass.png)
 
 ## Documents
 
@@ -59,8 +59,8 @@ placement.
 |---|---|
 | `make bench` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
-| `make cts`, `global-route`, `route`, `final`, `gds` | the later stages, each from the saved database of the one before |
-| `make eco` | antenna diodes, slew, setup and hold repair on the routed database, extracted with the kit's rules, and one more detailed routing of the changed nets and every clock net; `final` reads its database |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
+| `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
@@ -91,19 +91,17 @@ placement parasitics, by driver.
 
 ## State
 
-The layout and sign-off figures below come from run `route_tenth_pass`: a
-full rebuild from synthesis with the flow of commit 43a0442, which routes
-once and leaves the antennas after detailed routing unrepaired, through GDS,
-the sign-off command and the own checks. The stages up to the first
+The layout and sign-off figures below come from run `route_twelfth_pass`: the
+flow of commit d3a77bc, whose ECO stage adds antenna diodes on the first
+detailed routes, repairs slew, setup and hold on their extracted parasitics,
+makes every and2_0 an and2_1, and routes the whole design again from no
+wire, then GDS, the sign-off command and the own checks, all by
+`make signoff` (runs/route_twelfth_pass.rst). The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
-the same keys), whose antenna repair after routing left 219 nets open at
-sign-off (runs/route_ninth_pass.rst); the detailed-route stage of run
-`route_tenth_pass` ran from the saved first routes of that run
-(runs/route_tenth_pass.rst). Bench, coverage and mutant figures come from the
-sign-off run of `route_eighth_pass` on the testbench of commit 2271715, and
-those checks passed again in run `route_tenth_pass`. Placement figures come
-from run `route_fifth_pass` unless a row says otherwise. The ECO stage
-(`make eco`) is not in the chain, see Open.
+the same keys). Bench, coverage and mutant figures come from the sign-off run
+of `route_eighth_pass` on the testbench of commit 2271715, and those checks
+passed again in run `route_twelfth_pass`. Placement figures come from run
+`route_fifth_pass` unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -111,7 +109,7 @@ from run `route_fifth_pass` unless a row says otherwise. The ECO stage
 | load latency, hit or buffer-served | at most 4 cycles | 4 cycles | bench `workload` |
 | coverage | 90% of lines and branches | 99.86% lines, 98.34% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
-| cells | about 36,000 | 49,829 synthesized at `MISS_DEPTH` 2 | synthesis, run `route_tenth_pass`; runs/miss_depth.rst for the depth |
+| cells | about 36,000 | 49,829 synthesized at `MISS_DEPTH` 2 | synthesis, run `route_twelfth_pass`; runs/miss_depth.rst for the depth |
 | die side S | about 2.62 mm | 2.7780 mm | floorplan |
 | utilization over the L | 46% | 46.05% at floorplan, 46.92% placed | floorplan, `check_floorplan` (run `route_fifth_pass`) |
 | setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -0.278 ns (2.1%), TNS -3.9 ns | placement, also in CI at 2271715 |
@@ -119,25 +117,26 @@ from run `route_fifth_pass` unless a row says otherwise. The ECO stage
 | stage C, placed | at least 0 | +0.090 ns | placement |
 | setup after the tree, slow | at least 0 | -0.272 ns clk_core, +2.004 ns clk_axi | clock-tree stage |
 | hold after the tree, fast | at least 0 | +0.041 ns clk_core, +0.052 ns clk_axi | clock-tree stage |
-| setup on the global routes, slow | at least 0 | -0.908 ns clk_core, +0.210 ns clk_axi, after two repair rounds on the routes (-1.587 ns and +0.420 ns on the first route) | global-route stage |
+| setup on the global routes, slow | at least 0 | -0.908 ns clk_core, +0.210 ns clk_axi, after two repair rounds on the routes (-1.587 ns and +0.420 ns on the first route) | global-route stage, run `route_ninth_pass` |
+| setup after the ECO, slow, own extraction | at least 0 | -1.146 ns before, -0.418 ns on the repair's estimate, -0.522 ns on the new routes | ECO stage |
 | global-route overflow | none | 51 gcell edges at 26.81% usage on the first route; the incremental rounds after it print no table | global-route stage |
-| detailed routing | no violation | 1: a met1 short between VDD and a signal net after iteration 12 | detailed-route stage |
-| sign-off setup, slow, extracted | at least 0 | -1.146 ns clk_core (490 of 27,865 endpoints, TNS -101.3 ns), +1.713 ns clk_axi, -0.519 ns at ports, func | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.393 and +3.669 ns clk_core, +5.623 and +7.121 ns clk_axi in func | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: worst +0.068 ns (clk_core, fast), +0.132 ns typical, +0.310 ns slow | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 36 pins over 1 ns at ss (worst 1.364 ns; 840 in run `route_eighth_pass`), 7 over capacitance at ss (worst 78.71 fF against 27.56 fF) | sign-off `electrical` |
+| detailed routing | no violation | 0 after iteration 12 of the ECO's routing (1 met1 short in the first routing) | ECO stage |
+| sign-off setup, slow, extracted | at least 0 | -0.522 ns clk_core (51 of 27,865 endpoints, 5 of them clock-gate enables, TNS -11.57 ns), +1.415 ns clk_axi, func; shift passes (+2.911 ns); no port budget fails | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.506 and +3.662 ns clk_core, +5.417 and +6.967 ns clk_axi in func | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: clk_core +0.346, +0.168 and +0.093 ns at ss, tt and ff; clk_axi +0.430, +0.192 and +0.097 ns | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 22 pins over 1 ns at ss (worst 1.409 ns; 840 in run `route_eighth_pass`), 7 over capacitance at ss and tt, 6 at ff (worst 80.21 fF against 27.56 fF) | sign-off `electrical` |
 | clock slew at the typical corner | 150 ps | pass (1,531 pins over in run `route_eighth_pass`) | sign-off `clocks` |
-| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.498 ns slow, 0.193 ns fast; clk_axi 0.250 ns slow, 0.091 ns fast | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 18 clk_core pins over at ss (worst 0.516 ns, at `wire16130/A`), both modes; clk_axi passes (0.475 ns); fast passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 3,645 of the 3,665 trunk nets fail, 3,137 of them with no met3 or met4 wire; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 302 nets (first listed ratio 987.68 against 400 on met1) | sign-off `antenna` |
-| router check | no marker | 1 met1 short (VDD) | sign-off `routing` |
-| DRC | no marker | 6 markers, npc.2, at and2_0 cells beside o21ai_0 or decap cells (3 looked at), none at a tie cell | sign-off `drc` |
-| LVS | clean | 1 short, VDD with a signal net, at the router's marker; no open | sign-off `lvs` |
+| port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass (0.154 ns) | sign-off `clocks` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.525 ns slow, 0.203 ns fast; clk_axi 0.246 ns slow, 0.089 ns fast | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 14 clk_core pins over at ss (worst 0.523 ns, at `wire16130/A`), both modes; clk_axi passes (0.472 ns); fast passes | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 3,650 of the 3,665 trunk nets fail, 3,138 of them with no met3 or met4 wire; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 166 nets (first listed ratio 690.45 against 400 on met2; 302 in run `route_tenth_pass`) | sign-off `antenna` |
+| router check | no marker | pass | sign-off `routing` |
+| DRC | no marker | pass, 0 markers; the command does not check density | sign-off `drc` |
+| LVS | clean | pass, SRAMs as black boxes | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 and the lower vias pass (met4 71%); via4 up to 201% on 16 VDD and 14 VSS segments near (2027, 300) um | `check_current_density` |
-| IR drop | 2% | pass | sign-off `ir` |
-| power | | 156.54 mW, workload at the typical corner | sign-off `power` |
+| IR drop | 2% | pass, 0.32 mV with ideal supplies on the met5 pins | sign-off `ir` |
+| power | | 156.58 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 x 2,765 on clk_core, 3 x 510 and 1 x 511 on clk_axi | placement |
@@ -156,58 +155,64 @@ Closed:
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
 - `make signoff` ran every check in both modes and the own scripts on runs
-  `route_seventh_pass`, `route_eighth_pass` and `route_tenth_pass`. In run
-  `route_tenth_pass` sign-off `design`, `size`, `structure`, `bench`,
-  `equiv`, `crossings`, `coverage`, `parasitics`, `placement`, `corners`,
-  `power`, `exceptions`, `constrained`, `sdc`, `gatesim` (24 of 24), `ir`,
-  `macros`, `mutants`, `rtl` and `grid` pass.
+  `route_seventh_pass`, `route_eighth_pass`, `route_tenth_pass` and
+  `route_twelfth_pass`. In run `route_twelfth_pass` sign-off `lock`, `design`,
+  `size`, `structure`, `bench`, `equiv`, `crossings`, `coverage`, `grid`,
+  `parasitics`, `placement`, `power`, `corners`, `gatesim` (24 of 24), `ir`,
+  `macros`, `exceptions`, `clocks`, `constrained`, `sdc`, `mutants`, `rtl`
+  and `goals` pass. `routing`, `drc` and `lvs` failed there only on pending
+  rows that matched nothing any more (the met1 short and the npc.2 markers),
+  and those rows are removed: the routes of that run have no router marker,
+  no DRC marker and a clean LVS.
 - Clock slew at the typical corner (sign-off `clocks`), since each clock gate
   copy drives at most 6 registers within 120 um (954 copies; run
-  `route_tenth_pass`).
-- Hold at sign-off, in both modes at every corner (worst +0.068 ns), since
-  global routing repairs hold on the routes' own parasitics.
+  `route_twelfth_pass`).
+- Hold at sign-off, in both modes at every corner (worst +0.093 ns, run
+  `route_twelfth_pass`), repaired on the global routes and again in the ECO
+  stage on the extracted routes.
+- npc.2: the ECO stage makes every and2_0 an and2_1, since and2_0's nitride
+  cut has a notch 0.16 um inside its left edge; no npc.2 marker is left.
 - Scan: eight chains stitched by location, balanced within each domain, none
   across domains.
 - The own sign-off scripts, each with a bad input that it rejects, run by
   `make signoff`.
 
 Open:
-- Not signed off. The sign-off run of `route_tenth_pass` ends `SIGNOFF FAIL` with 22 checks passed; failed: routing, drc, lvs, clocks; open: antenna, slack, electrical; it
-  read the pending file of commit 43a0442, whose rows for the clock slew and
-  the met1 spacing markers no longer matched anything (removed since), and
-  which did not list the met1 short. Every miss of that run now stands in
-  signoff/pending with its figure.
-- Setup: -1.146 ns on clk_core at the slow corner on extracted parasitics
-  (490 endpoints, TNS -101.3 ns), from `u_core_check/config_index[1]` into the
-  response data register `core_rsp_rdata[11]`, and -0.519 ns at ports;
-  clk_axi passes with +1.713 ns. The repair rounds on the global routes read
-  -0.142 and -0.160 ns on their own estimate, but -1.571 and -0.781 ns once
-  the changed nets were routed again, and the stage ended at -0.908 ns.
-- The ECO stage (`make eco`) repairs on the extracted routes and routes the
-  changed nets again. Tried on the routes that run `route_tenth_pass` signs
-  off, it read -1.146 ns on its own extraction before, -0.418 ns on its
-  estimate after the repair, and -1.598 ns on the routes afterwards, with
-  hold at ff at -0.066 ns: a split buffer that it added drives 0.173 pF
-  (runs/route_ninth_pass.rst). The stage is not in the chain.
-- Slew and capacitance: 36 pins over 1 ns at the slow corner (worst 1.364 ns);
-  7 pins over capacitance at ss, 6 at tt and ff, on read-data outputs of the
-  way-1 macros (worst 78.71 fF against 27.56 fF), whose cause was not traced.
-- Routing: the router left 1 met1 short between VDD and
-  `u_core_main/_00175_` at (830.07, 1428.00), which the routing and LVS
-  checks report.
-- Fences: 93 cells in core_checker and 243 in axi_checker are not checker
+- Not signed off. The sign-off run of `route_twelfth_pass` ends `SIGNOFF
+  FAIL` with 23 checks passed; failed: routing, drc, lvs (each only on a
+  stale pending row, removed since); open: antenna, slack, electrical. Every
+  miss of that run stands in signoff/pending with its figure.
+- Setup: -0.522 ns on clk_core at the slow corner on extracted parasitics
+  (51 endpoints, 5 of them clock-gate enables, TNS -11.57 ns), from
+  `u_core_check/u_miss_buffer.victim_state[1]` into
+  `u_core_check/u_sequencer.victim_tag[17]`; clk_axi passes with +1.415 ns
+  and no port budget fails. The ECO stage's repair reached -0.418 ns on its
+  estimate. (The -0.519 ns "at ports" that this file gave for run
+  `route_tenth_pass` were clock-gate enables on clk_core.)
+- The ECO stage routes the whole design again from no wire, about an hour.
+  Routing only the changed nets on top of the old wires failed: it left 66
+  nets open in the ECO trial of run `route_ninth_pass`, and with the trunks'
+  rule on during global routing it detoured nets by up to 6.3 mm and broke
+  hold by 0.609 ns in run `route_eleventh_pass`. The detailed-route stage
+  still holds its switched-off antenna repair, which the ECO stage replaces.
+- Slew and capacitance: 22 pins over 1 ns at the slow corner (worst
+  1.409 ns); 7 pins over capacitance at ss and tt, 6 at ff, on read-data
+  outputs of the way-1 macros (worst 80.21 fF against 27.56 fF). In run
+  `route_tenth_pass` the worst of those nets had 420.52 um of wire from the
+  macro's top edge to a buffer 77 um away in x and 29 um in y; why the
+  router takes that detour was not traced.
+- Fences: 107 cells in core_checker and 261 in axi_checker are not checker
   cells (`check_floorplan_final.fences`); in run `route_eighth_pass` all such
   cells were antenna diodes, and these were not traced.
-- Antennas: 302 nets after routing. Diodes are inserted in global routing
-  with the checker fences opened for the repair. A repair after detailed
-  routing, with a second routing, took the count to 48 in run
-  `route_ninth_pass` but left 219 nets open, most of them clock trunks whose
-  wires the second routing cut short; it is switched off (commit 43a0442).
-- Clock trees: tree slew over 0.5 ns at ss on 18 clk_core pins (worst 0.516 ns at `wire16130/A`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,645 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,137 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all. Every trunk has the clock_trunk rule.
-- Global-route overflow: 51 edges on the first route (design-review finding
-  9).
+- Antennas: 166 nets after routing (302 in run `route_tenth_pass`). The ECO
+  stage adds diodes for the violations of the first detailed routes and then
+  routes the design again, which moves the violations; no repair runs on the
+  final routes.
+- Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all. Every trunk has the clock_trunk rule.
+- Global-route overflow: 51 edges on the first route of the global-route
+  stage (design-review finding 9); the ECO stage's global routing prints no
+  congestion table.
 - Grid current density: via4 carries up to 201% of its derated limit (0.836 mA through one cut) on 16 VDD and 14 VSS segments near (2027, 300) um, after the met5 straps moved to 6.8 um (349% beside the way-1 SRAMs in run `route_eighth_pass`); the other layers pass, and the current files hold no li1 segment now.
-- DRC: 6 npc.2 markers; the three looked at lie at and2_0 cells beside o21ai_0 or decap cells, none beside a tie cell, since tie cells are now padded (7 beside ties in run `route_eighth_pass`).
 - Icarus cannot elaborate the RTL, so the four-state check runs on the netlist
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
