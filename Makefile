@@ -26,7 +26,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco final gds check-floorplan \
+.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 final gds check-floorplan \
 	check-floorplan-bad ci-place early clean-flow
 
 $(FLOW)/setup.key: FORCE
@@ -111,6 +111,14 @@ $(FLOW)/eco.odb: $(FLOW)/eco.key
 	$(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log
 	@grep -E '^eco' $(FLOW)/eco.log | tail -30
 
+# a second ECO round on the first round's database, not in the chain
+$(FLOW)/eco2.key: FORCE | $(FLOW)/eco.odb
+	$(call key,flow/eco.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
+
+$(FLOW)/eco2.odb: $(FLOW)/eco2.key
+	$(call RUN,eco2) env ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) flow/eco.tcl > $(FLOW)/eco2.log
+	@grep -E '^eco' $(FLOW)/eco2.log | tail -30
+
 $(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
 	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
 
@@ -150,6 +158,7 @@ cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+eco2: $(FLOW)/eco2.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 

@@ -23,8 +23,14 @@ set_thread_count $threads
 # route_ninth_pass, most of them clock nets, whose wires lay outside their new
 # guides.
 
+# ECO_IN and ECO_OUT name the databases read and written (route and eco by
+# default), so that a second round can run on the first round's result; the
+# stage's reports and parasitics take the written database's name.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "route"}]
+set eco [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
+
 read_corner_views
-read_db $flow_dir/route.odb
+read_db $flow_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
@@ -39,7 +45,7 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-extract_routes $flow_dir/route.odb eco_before
+extract_routes $flow_dir/$eco_in.odb ${eco}_before
 report_corner_slack "eco before"
 puts "eco before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
@@ -79,7 +85,7 @@ dict for {name rule} $rules_before {
 # locked while the legalizer places them. It routes the design globally
 # again, and stopped on congestion without -allow_congestion (GRT-0232, run
 # route_ninth_pass).
-set violations [check_antennas -report_file $flow_dir/eco_antenna_before.rpt]
+set violations [check_antennas -report_file $flow_dir/${eco}_antenna_before.rpt]
 puts "eco: $violations nets break the antenna rules before the repair"
 set locked [lock_placed_cells]
 lassign [repair_antennas_in_fences 10 -allow_congestion] diodes joined
@@ -158,7 +164,7 @@ detailed_placement
 unlock_cells $locked
 check_placement -verbose
 
-global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $flow_dir/${eco}_congestion.rpt -allow_congestion
 
 # Every wire goes, the trunks get their rule back, and the router routes the
 # whole design on the new guides.
@@ -192,10 +198,10 @@ check_placement -verbose
 
 # The router runs alone, as in the detailed-route stage.
 set_thread_count 14
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12
+detailed_route -output_drc $flow_dir/${eco}_drc.rpt -verbose 1 -droute_end_iter 12
 set_thread_count $threads
 
-set violations [check_antennas -report_file $flow_dir/eco_antenna.rpt]
+set violations [check_antennas -report_file $flow_dir/${eco}_antenna.rpt]
 puts "eco: $violations nets break the antenna rules"
 
 # nets left without pins
@@ -210,12 +216,12 @@ puts "eco: $empty nets without pins removed"
 
 # The routed database is saved before the checks below, so that a failed
 # check leaves it for a look.
-write_db $flow_dir/eco_routed.odb
+write_db $flow_dir/${eco}_routed.odb
 
 # Open routes, counted by flow/route_opens.py. The stage goes on where it
 # finds some, since sign-off reports them, but stops where the script does
 # not run.
-catch {exec openroad -python -exit flow/route_opens.py $flow_dir/eco_routed.odb 2>@1} report
+catch {exec openroad -python -exit flow/route_opens.py $flow_dir/${eco}_routed.odb 2>@1} report
 foreach line [split $report \n] {
   if {[string match route_opens:* $line]} {
     puts "eco: $line"
@@ -226,7 +232,7 @@ if {![regexp {route_opens: \d+ nets with less wire} $report]} {
 }
 
 # The database keeps its other name until the report has read it back.
-extract_routes $flow_dir/eco_routed.odb eco_after
+extract_routes $flow_dir/${eco}_routed.odb ${eco}_after
 report_corner_slack "eco"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-file rename -force $flow_dir/eco_routed.odb $flow_dir/eco.odb
+file rename -force $flow_dir/${eco}_routed.odb $flow_dir/$eco.odb

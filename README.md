@@ -61,6 +61,7 @@ placement.
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
+| `make eco2` | a second ECO round on the first round's database; not read by `final` |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
