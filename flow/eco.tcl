@@ -85,6 +85,14 @@ dict for {name rule} $rules_before {
 # locked while the legalizer places them. It routes the design globally
 # again, and stopped on congestion without -allow_congestion (GRT-0232, run
 # route_ninth_pass).
+# A database that an ECO wrote still marks the clock nets dont_touch (below),
+# and the antenna repair then stopped on a clock net (ODB-0373), so the marks
+# go before it.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 set violations [check_antennas -report_file $flow_dir/${eco}_antenna_before.rpt]
 puts "eco: $violations nets break the antenna rules before the repair"
 set locked [lock_placed_cells]
