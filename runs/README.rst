@@ -319,3 +319,14 @@ routes after global routing. Hold is the worst of both corners.
      - 0 router violations; DRC and LVS clean
      - 22 slew misses at ss, 166 antenna nets, 5,679 antenna diodes, 827,606 um2 of cells
      - route_twelfth_pass.rst
+   * - ``eco_second_round``
+     - flow of 8946b69; a second ECO round on the ECO database of ``route_twelfth_pass``
+     - ECO stage (own extraction), not signed off
+     - -0.522 before, -0.491 (ECO estimate), -0.635 after
+     - +0.519 before, +0.487 after
+     - 
+     - +0.092 (fast) after
+     - not reported
+     - 42 router violations after iteration 12
+     - 666 more antenna diodes (6,345 in all), 124 antenna nets, 51 slew misses
+     - eco_second_round.rst

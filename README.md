@@ -61,7 +61,7 @@ placement.
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
-| `make eco2` | a second ECO round on the first round's database; not read by `final` |
+| `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
 | `make model` | both Murphi models, outside continuous integration |
@@ -196,6 +196,13 @@ Open:
   rule on during global routing it detoured nets by up to 6.3 mm and broke
   hold by 0.609 ns in run `route_eleventh_pass`. The detailed-route stage
   still holds its switched-off antenna repair, which the ECO stage replaces.
+  A second round (`make eco2`, outside the chain) reached -0.491 ns on its
+  estimate but -0.635 ns on its new routes, with 124 antenna nets, 51 slew
+  misses and 42 router violations, so it is not in the chain
+  (runs/eco_second_round.rst, own extraction only).
+- Clock-tree slew: the 14 pins over 0.5 ns lie behind the clkbuf_4
+  `clkhang_8`; the ECO stage leaves clock cells as built, and sizing such a
+  driver up there was not tried.
 - Slew and capacitance: 22 pins over 1 ns at the slow corner (worst
   1.409 ns); 7 pins over capacitance at ss and tt, 6 at ff, on read-data
   outputs of the way-1 macros (worst 80.21 fF against 27.56 fF). In run
