@@ -97,7 +97,10 @@ flow of commit d3a77bc, whose ECO stage adds antenna diodes on the first
 detailed routes, repairs slew, setup and hold on their extracted parasitics,
 makes every and2_0 an and2_1, and routes the whole design again from no
 wire, then GDS, the sign-off command and the own checks, all by
-`make signoff` (runs/route_twelfth_pass.rst). The stages up to the first
+`make signoff` (runs/route_twelfth_pass.rst). The ECO script has changed
+since only in reading and writing other database names and in clearing
+dont_touch marks before its antenna repair (commits 1846f17 and 8946b69);
+a rebuild at the head runs it again. The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
 of `route_eighth_pass` on the testbench of commit 2271715, and those checks
