@@ -26,7 +26,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 final gds check-floorplan \
+.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 patch final gds check-floorplan \
 	check-floorplan-bad ci-place early clean-flow
 
 $(FLOW)/setup.key: FORCE
@@ -119,8 +119,17 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.key
 	$(call RUN,eco2) env ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) flow/eco.tcl > $(FLOW)/eco2.log
 	@grep -E '^eco' $(FLOW)/eco2.log | tail -30
 
-$(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
+# antenna diodes on the ECO's routes, connected by the router on the routed
+# database
+$(FLOW)/patch.key: FORCE | $(FLOW)/eco.odb
+	$(call key,flow/patch.tcl flow/cut_nets.py flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
+
+$(FLOW)/patch.odb: $(FLOW)/patch.key
+	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log
+	@grep -E '^patch' $(FLOW)/patch.log | tail -30
+
+$(FLOW)/final.key: FORCE | $(FLOW)/patch.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
@@ -159,6 +168,7 @@ global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
+patch: $(FLOW)/patch.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 

@@ -1,0 +1,246 @@
+source flow/common.tcl
+source flow/library.tcl
+source flow/scan.tcl
+source flow/corners.tcl
+source flow/eco_procs.tcl
+set_thread_count $threads
+
+# Antenna patch on the final routes
+#
+# The ECO stage routes the whole design again after its repairs, and the new
+# routes break the antenna rules on other nets than the old ones (166 nets in
+# run route_twelfth_pass). Here diodes go beside the gates that the check
+# names on those routes, and the router, run on the routed database, connects
+# them and keeps the other wires: no global routing runs, so no net gets new
+# guides (a global routing in the ECO trial of run route_ninth_pass gave the
+# clock nets new guides that their old wires lay outside, and the router
+# left 219 nets open).
+#
+# PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
+# by default); PATCH_THREADS sets the router's threads (14 by default).
+set patch_in [expr {[info exists ::env(PATCH_IN)] ? $::env(PATCH_IN) : "eco"}]
+set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
+set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 14}]
+
+# Nets that the router cut, by flow/cut_nets.py, which compares the database
+# written now with the one written before the router ran.
+proc cut_nets {before name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  catch {exec openroad -python -exit flow/cut_nets.py $before $flow_dir/$name.odb 2>@1} report
+  file delete $flow_dir/$name.odb
+  if {![regexp {cut_nets: (\d+) nets cut} $report -> count]} {
+    error "patch: the cut-net check did not run: $report"
+  }
+  set block [ord::get_db_block]
+  set cut {}
+  foreach line [split $report \n] {
+    if {[regexp {^cut_nets: cut (.+)$} $line -> net_name]} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "patch: cut net $net_name not found"
+      }
+      lappend cut $net
+    }
+  }
+  if {[llength $cut] != $count} {
+    error "patch: the cut-net check named [llength $cut] nets and counted $count"
+  }
+  return $cut
+}
+
+read_corner_views
+read_db $flow_dir/$patch_in.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The check's report gives, for each gate pin and layer, the partial side
+# area ratio and the limit that the diffusion already on the net allows.
+# sky130's limit on met1 to met5 rises from 400 to 2,609 with any diffusion
+# over 0.0225 um2, then by 400 for each um2 up to 11,600 at 22.5 um2; a
+# diode_2 adds 0.4347 um2. Each pin gets enough diodes for 1.1 times its
+# ratio, at most 8; a ratio over 11,600 / 1.1 cannot be met with diodes and
+# is left, as are pins that would need more than 8.
+set violations [check_antennas -report_file $flow_dir/${patch}_antenna_before.rpt]
+puts "patch: $violations nets break the antenna rules before the patch"
+
+proc diodes_needed {ratio limit} {
+  set target [expr {1.1 * $ratio}]
+  if {$target > 11600.0} {
+    return -1
+  }
+  set need [expr {$target <= 2609.0 ? 0.0225 : ($target - 2609.0) / 400.0 + 0.0225}]
+  set have [expr {$limit > 400.0 ? ($limit - 2609.0) / 400.0 + 0.0225 : 0.0}]
+  return [expr {max(1, int(ceil(($need - $have) / 0.4347)))}]
+}
+
+set wanted {}
+set left {}
+set net ""
+set pin ""
+set ratio 0
+set file [open $flow_dir/${patch}_antenna_before.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+  } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+  } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
+    set count [diodes_needed $ratio $limit]
+    if {$count < 0 || $count > 8} {
+      lappend left [list $net $pin $ratio $limit]
+      continue
+    }
+    set key [list $net $pin]
+    if {![dict exists $wanted $key] || [dict get $wanted $key] < $count} {
+      dict set wanted $key $count
+    }
+  } elseif {[string match *VIOLATED* $line]} {
+    error "patch: unparsed violation line in the antenna report: $line"
+  }
+}
+close $file
+puts "patch: [dict size $wanted] gate pins get diodes, [llength $left] pin and layer pairs are left"
+foreach item $left {
+  puts "patch: left [join $item { }]"
+}
+
+# Filler and decap cells leave room for the diodes and go back after them.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "patch: $removed filler and decap cells removed"
+
+# Every placed cell is locked, so that the legalizer moves only the diodes;
+# a diode joins its gate's fence.
+set locked [lock_placed_cells]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set added 0
+set missing 0
+dict for {key count} $wanted {
+  lassign $key net_name pin_name
+  set db_net [$block findNet $net_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$db_net eq "NULL" || $inst eq "NULL"} {
+    puts "patch: $net_name or the cell of $pin_name not found"
+    incr missing
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set diode [odb::dbInst_create $block $diode_master "ANTENNA_patch_[incr added]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    # the ECO stage marks the clock nets dont_touch, which refuses the diode
+    set untouchable [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    [$diode findITerm DIODE] connect $db_net
+    $db_net setDoNotTouch $untouchable
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $diode
+    }
+  }
+}
+if {$missing} {
+  error "patch: $missing nets or cells of the antenna report not found"
+}
+
+# The router leaves a net that has wires as it is, even with a new pin on
+# it: in a trial on the routes of run route_twelfth_pass it connected none of
+# the diodes, and the antenna report came out the same. The nets that get
+# diodes therefore lose their wires and are routed again on their guides.
+set rerouted 0
+foreach key [dict keys $wanted] {
+  set wire [[$block findNet [lindex $key 0]] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "patch: $rerouted nets lost their wires"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+unlock_cells $locked
+puts "patch: $added diodes added, [remove_stray_diodes] across a fence edge or in a fence of other nets taken out"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Started on the routed database with the trunks' rule in place, the router
+# reported 2,308 met3 spacing markers, each between two shapes of one clock
+# net with the rule, that the ECO stage's routing of the same wires had not
+# reported; in its third iteration it routed those clock nets again and left
+# 66 of them open (flow/route_opens.py), with 40 markers after iteration 6
+# (trial on the routes of run route_twelfth_pass, whose GDS passed the
+# sign-off DRC). The rule is therefore off while the router runs, as in the
+# ECO stage's global routing, and back on after it. The nets routed here
+# then keep the default spacing, not the rule's double spacing, from the
+# trunks.
+set rules {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "patch: the rule taken off [dict size $rules] trunk nets while the router runs"
+write_db $flow_dir/${patch}_unrouted.odb
+set_thread_count $route_threads
+detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+
+# Nets that the router cut
+# With the rule off it still cut 8 clock nets that it had not been asked to
+# route (clk_core from 25.96 um of wire to 1.19 um, the others by 14 to 38%;
+# first make run of this stage). Such nets lose their wires and are routed
+# again, up to two more times (see flow/cut_nets.py for what counts as cut).
+for {set round 1} {$round <= 2} {incr round} {
+  set cut [cut_nets $flow_dir/${patch}_unrouted.odb ${patch}_round$round]
+  puts "patch: [llength $cut] nets cut by the router: [lrange [lmap net $cut {$net getName}] 0 19]"
+  if {![llength $cut]} {
+    break
+  }
+  foreach net $cut {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+}
+if {$round > 2} {
+  set cut [cut_nets $flow_dir/${patch}_unrouted.odb ${patch}_round$round]
+  puts "patch: [llength $cut] nets cut by the router after the last round: [lrange [lmap net $cut {$net getName}] 0 19]"
+}
+set_thread_count $threads
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+set violations [check_antennas -report_file $flow_dir/${patch}_antenna.rpt]
+puts "patch: $violations nets break the antenna rules"
+write_db $flow_dir/${patch}_routed.odb
+
+catch {exec openroad -python -exit flow/route_opens.py $flow_dir/${patch}_routed.odb 2>@1} report
+foreach line [split $report \n] {
+  if {[string match route_opens:* $line]} {
+    puts "patch: $line"
+  }
+}
+if {![regexp {route_opens: \d+ nets with less wire} $report]} {
+  error "patch: the open-route check did not run: $report"
+}
+
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+extract_routes $flow_dir/${patch}_routed.odb ${patch}_after
+report_corner_slack "patch"
+puts "patch: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+file rename -force $flow_dir/${patch}_routed.odb $flow_dir/$patch.odb
