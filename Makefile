@@ -120,7 +120,8 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.key
 	@grep -E '^eco' $(FLOW)/eco2.log | tail -30
 
 # antenna diodes on the ECO's routes, connected by the router on the routed
-# database
+# database; not in the chain, since it left 18 clock nets open in run
+# route_thirteenth_pass
 $(FLOW)/patch.key: FORCE | $(FLOW)/eco.odb
 	$(call key,flow/patch.tcl flow/cut_nets.py flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
 
@@ -128,8 +129,8 @@ $(FLOW)/patch.odb: $(FLOW)/patch.key
 	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log
 	@grep -E '^patch' $(FLOW)/patch.log | tail -30
 
-$(FLOW)/final.key: FORCE | $(FLOW)/patch.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch.key)
+$(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log

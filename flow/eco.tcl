@@ -49,27 +49,6 @@ extract_routes $flow_dir/$eco_in.odb ${eco}_before
 report_corner_slack "eco before"
 puts "eco before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# Clock hang buffers (clkbuf_4, see the clock-tree stage) whose output slew
-# at ss is over 0.45 ns on these routes become clkbuf_8 below: in run
-# route_twelfth_pass the 14 clock pins over the 0.5 ns limit all lay behind
-# clkhang_8 (0.522 ns at its output) and clkhang_11 (0.503 ns).
-set weak_hangs {}
-foreach pin [get_pins clkhang_*/X] {
-  set slew 0.0
-  foreach vertex [$pin vertices] {
-    foreach transition {rise fall} {
-      set text [$vertex slew_scenes_string $transition [sta::find_scenes slow] max false 4]
-      if {[string is double -strict $text]} {
-        set slew [expr {max($slew, $text)}]
-      }
-    }
-  }
-  if {$slew > 0.45} {
-    lappend weak_hangs [list [get_full_name [get_cells -of_objects $pin]] $slew]
-  }
-}
-puts "eco: clock hang buffers over 0.45 ns of output slew: $weak_hangs"
-
 # what each cell was before the repair, and the nets' non-default rules
 set before {}
 foreach inst [$block getInsts] {
@@ -174,11 +153,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $swapped and2_0 cells made and2_1"
-set clkbuf_8 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-foreach hang $weak_hangs {
-  [$block findInst [lindex $hang 0]] swapMaster $clkbuf_8
-}
-puts "eco: [llength $weak_hangs] clock hang buffers made clkbuf_8"
 
 # Only new and changed cells and tie cells move (see lock_placed_cells); the
 # rest are locked around the legalizer.

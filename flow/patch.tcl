@@ -16,6 +16,14 @@ set_thread_count $threads
 # clock nets new guides that their old wires lay outside, and the router
 # left 219 nets open).
 #
+# The stage is not in the chain (make patch; final reads the ECO's
+# database). In run route_thirteenth_pass it took the antenna nets from 175
+# to 39, but the router, while it mended its markers, also routed parts of
+# 512 trunk nets again at the default width and left 18 clock nets open
+# (sign-off routing, LVS and parasitics), none of them among the nets that
+# flow/cut_nets.py had named. The clock nets would have to be held, for
+# instance as special nets, while the router runs.
+#
 # PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
 # by default); PATCH_THREADS sets the router's threads (14 by default).
 set patch_in [expr {[info exists ::env(PATCH_IN)] ? $::env(PATCH_IN) : "eco"}]
@@ -176,8 +184,9 @@ check_placement -verbose
 # Started on the routed database with the trunks' rule in place, the router
 # reported 2,308 met3 spacing markers, each between two shapes of one clock
 # net with the rule, that the ECO stage's routing of the same wires had not
-# reported; in its third iteration it routed those clock nets again and left
-# 66 of them open (flow/route_opens.py), with 40 markers after iteration 6
+# reported; in its third optimization iteration it routed those clock nets
+# again, and 66 nets came out open (flow/route_opens.py, whose 20 listed
+# names are all clock nets), with 40 markers after iteration 6
 # (trial on the routes of run route_twelfth_pass, whose GDS passed the
 # sign-off DRC). The rule is therefore off while the router runs, as in the
 # ECO stage's global routing, and back on after it. The nets routed here
@@ -198,7 +207,7 @@ detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_ite
 # Nets that the router cut
 # With the rule off it still cut 8 clock nets that it had not been asked to
 # route (clk_core from 25.96 um of wire to 1.19 um, the others by 14 to 38%;
-# first make run of this stage). Such nets lose their wires and are routed
+# a first run of this stage before run route_thirteenth_pass). Such nets lose their wires and are routed
 # again, up to two more times (see flow/cut_nets.py for what counts as cut).
 for {set round 1} {$round <= 2} {incr round} {
   set cut [cut_nets $flow_dir/${patch}_unrouted.odb ${patch}_round$round]

@@ -330,3 +330,14 @@ routes after global routing. Hold is the worst of both corners.
      - 42 router violations after iteration 12
      - 666 more antenna diodes (6,345 in all), 124 antenna nets, 51 slew misses
      - eco_second_round.rst
+   * - ``route_thirteenth_pass``
+     - 644a77c RTL (frozen), flow of ee5c456; ECO stage with two clock hang buffers made clkbuf_8, then the patch stage, on the first detailed routes of ``route_ninth_pass``
+     - GDS and full sign-off run
+     - -0.521 (ECO), -0.515 (patch, own extraction), -0.515 (sign-off)
+     - +1.465 (sign-off)
+     - -11.52 (sign-off, 72 endpoints)
+     - +0.040 (fast, sign-off)
+     - not reported
+     - 42 router violations after the ECO, 3 markers of one VDD short after the patch; sign-off: 18 clock nets open, the short, 26 DRC minimum-area markers on the cut nets
+     - 39 antenna nets (175 after the ECO), 255 more diodes, 24 slew misses at ss
+     - route_thirteenth_pass.rst

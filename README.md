@@ -61,6 +61,7 @@ placement.
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
+| `make patch` | antenna diodes beside the gates that the check names on the ECO's routes, those nets routed again on their guides with the other wires kept, and nets that the router cut routed again; not read by `final` (in run `route_thirteenth_pass` it took the antenna nets from 175 to 39 but left 18 clock nets open) |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -100,7 +101,12 @@ wire, then GDS, the sign-off command and the own checks, all by
 `make signoff` (runs/route_twelfth_pass.rst). The ECO script has changed
 since only in reading and writing other database names and in clearing
 dont_touch marks before its antenna repair (commits 1846f17 and 8946b69);
-a rebuild at the head runs it again. The stages up to the first
+a rebuild at the head runs it again. Run `route_thirteenth_pass` (flow of
+commit ee5c456) made two clock hang buffers clkbuf_8 in the ECO stage and
+added a patch stage after it that puts antenna diodes on the final routes;
+it ended with 18 clock nets open, so the chain at the head is again the one
+of run `route_twelfth_pass` and `make patch` stands outside it
+(runs/route_thirteenth_pass.rst). The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
 of `route_eighth_pass` on the testbench of commit 2271715, and those checks
@@ -192,7 +198,15 @@ Open:
   `u_core_check/u_sequencer.victim_tag[17]`; clk_axi passes with +1.415 ns
   and no port budget fails. The ECO stage's repair reached -0.418 ns on its
   estimate. (The -0.519 ns "at ports" that this file gave for run
-  `route_tenth_pass` were clock-gate enables on clk_core.)
+  `route_tenth_pass` were clock-gate enables on clk_core.) On the worst path the
+  clock reaches the capture register 0.77 ns before the launch register
+  (sign-off path report, derates in); useful skew by swapping the
+  clkdlybuf4 delay cells that feed the leaf buffers of such registers,
+  tried in a timing session on the ECO database of run
+  `route_twelfth_pass`, took TNS to -9.21 ns but the worst slack only to
+  -0.520 ns,
+  since the later capture broke hold at ff elsewhere (down to -0.061 ns);
+  it is not in the flow (runs/route_thirteenth_pass.rst).
 - The ECO stage routes the whole design again from no wire, about an hour.
   Routing only the changed nets on top of the old wires failed: it left 66
   nets open in the ECO trial of run `route_ninth_pass`, and with the trunks'
@@ -204,8 +218,11 @@ Open:
   misses and 42 router violations, so it is not in the chain
   (runs/eco_second_round.rst, own extraction only).
 - Clock-tree slew: the 14 pins over 0.5 ns lie behind the clkbuf_4
-  `clkhang_8`; the ECO stage leaves clock cells as built, and sizing such a
-  driver up there was not tried.
+  hang buffers `clkhang_8` and `clkhang_11`. Made clkbuf_8 in the ECO stage
+  of run `route_thirteenth_pass`, they cleared those pins, but 16 others
+  went over (worst 0.508 ns at `clkbuf_leaf_56_net82/A`, on the ECO's own
+  extraction) and the ECO's router ended at 42 violations instead of 0, so
+  the resize is not in the chain.
 - Slew and capacitance: 22 pins over 1 ns at the slow corner (worst
   1.409 ns); 7 pins over capacitance at ss and tt, 6 at ff, on read-data
   outputs of the way-1 macros (worst 80.21 fF against 27.56 fF). In run
@@ -217,8 +234,16 @@ Open:
   cells were antenna diodes, and these were not traced.
 - Antennas: 166 nets after routing (302 in run `route_tenth_pass`). The ECO
   stage adds diodes for the violations of the first detailed routes and then
-  routes the design again, which moves the violations; no repair runs on the
-  final routes.
+  routes the design again, which moves the violations; no repair in the
+  chain runs on the final routes. The patch stage (`make patch`, outside the
+  chain) adds diodes on the final routes and routes only their nets again:
+  in run `route_thirteenth_pass` it took 175 antenna nets to 39, but its
+  router also cut 18 clock nets (sign-off routing, LVS and parasitics
+  failed) and laid parts of 512 trunk nets at the default width; the clock
+  nets would have to be held while it runs. 22 of the 34 pin and layer
+  pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
+  26,872 against at most 11,600 with any diode; they need a buffer or a
+  layer change near the pin.
 - Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all. Every trunk has the clock_trunk rule.
 - Global-route overflow: 51 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
