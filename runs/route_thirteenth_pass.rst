@@ -195,7 +195,10 @@ rtl and goals pass.
        cut clock nets; density not checked by the command
 
 Per-clock slacks are read from the command's timing tables as in run
-``route_twelfth_pass``. The 18 open nets are other clock nets than the 9
+``route_twelfth_pass``. The command wrote this run's figures into
+runs/signoff.csv (``--record``); that file keeps the figures of run
+``route_twelfth_pass``, the run of the chain at the head, and this run's
+were not committed there. Power 156.4 mW and IR drop 0.32 mV, as before. The 18 open nets are other clock nets than the 9
 that ``flow/cut_nets.py`` named: the router took 1 to 15% of their wire
 (``clknet_4_1__leaf_net82`` from 532.42 to 456.38 um, for one), which
 neither its span rule nor its half-wire rule catches, so the check misses
