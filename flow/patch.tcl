@@ -250,6 +250,20 @@ set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
 extract_routes $flow_dir/${patch}_routed.odb ${patch}_after
+
+# Open nets, by their parasitics: a driver whose net the extraction wrote in
+# pieces is "partially unannotated". flow/cut_nets.py and
+# flow/route_opens.py judge wire lengths and missed the 18 clock nets that
+# sign-off found open in run route_thirteenth_pass; this report names those
+# 18 on that run's database and its slow extraction, and none on the ECO
+# database of run route_twelfth_pass.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "patch: no parasitic annotation report: $annotation"
+}
+puts "patch: $partial drivers whose nets have partial parasitics (open nets)"
 report_corner_slack "patch"
 puts "patch: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 file rename -force $flow_dir/${patch}_routed.odb $flow_dir/$patch.odb

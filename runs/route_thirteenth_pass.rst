@@ -202,7 +202,12 @@ were not committed there. Power 156.4 mW and IR drop 0.32 mV, as before. The 18 
 that ``flow/cut_nets.py`` named: the router took 1 to 15% of their wire
 (``clknet_4_1__leaf_net82`` from 532.42 to 456.38 um, for one), which
 neither its span rule nor its half-wire rule catches, so the check misses
-real opens and cannot stand in for a connectivity check.
+real opens and cannot stand in for a connectivity check. OpenSTA's
+``report_parasitic_annotation -report_unannotated``, read after the
+stage's own slow extraction, names exactly those 18 nets' drivers as
+partially unannotated on this run's patch database, and none on the ECO
+database of run ``route_twelfth_pass`` (both run outside make after this
+run); the patch stage now prints that count after its extraction.
 
 Own checks
 ----------
