@@ -165,8 +165,9 @@ Closed:
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
 - `make signoff` ran every check in both modes and the own scripts on runs
-  `route_seventh_pass`, `route_eighth_pass`, `route_tenth_pass` and
-  `route_twelfth_pass`. In run `route_twelfth_pass` sign-off `lock`, `design`,
+  `route_seventh_pass`, `route_eighth_pass`, `route_tenth_pass`,
+  `route_twelfth_pass` and `route_thirteenth_pass` (the last with the
+  patch stage in the chain, since taken out). In run `route_twelfth_pass` sign-off `lock`, `design`,
   `size`, `structure`, `bench`, `equiv`, `crossings`, `coverage`, `grid`,
   `parasitics`, `placement`, `power`, `corners`, `gatesim` (24 of 24), `ir`,
   `macros`, `exceptions`, `clocks`, `constrained`, `sdc`, `mutants`, `rtl`
