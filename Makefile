@@ -120,10 +120,11 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.key
 	@grep -E '^eco' $(FLOW)/eco2.log | tail -30
 
 # antenna diodes on the ECO's routes, connected by the router on the routed
-# database; not in the chain, since it left 18 clock nets open in run
-# route_thirteenth_pass
+# database with the clock nets held; not in the chain (it left 18 clock nets
+# open in run route_thirteenth_pass, and the router crashed with the clock
+# nets held in run patch_held_trial)
 $(FLOW)/patch.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/patch.tcl flow/cut_nets.py flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
+	$(call key,flow/patch.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
 
 $(FLOW)/patch.odb: $(FLOW)/patch.key
 	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log

@@ -17,45 +17,24 @@ set_thread_count $threads
 # left 219 nets open).
 #
 # The stage is not in the chain (make patch; final reads the ECO's
-# database). In run route_thirteenth_pass it took the antenna nets from 175
-# to 39, but the router, while it mended its markers, also routed parts of
-# 512 trunk nets again at the default width and left 18 clock nets open
-# (sign-off routing, LVS and parasitics), none of them among the nets that
-# flow/cut_nets.py had named. The clock nets would have to be held, for
-# instance as special nets, while the router runs.
+# database). In run route_thirteenth_pass, with the trunks' rule off while
+# the router ran, it took the antenna nets from 175 to 39, but the router,
+# while it mended its markers, also routed parts of 512 trunk nets again at
+# the default width and left 18 clock nets open (sign-off routing, LVS and
+# parasitics). This version holds the clock nets as special wires instead
+# (below). Tried on the ECO database of run route_twelfth_pass in run
+# patch_held_trial, the router's markers fell from 6,578 to 178 and
+# stayed there (139 met1 spacing and 33 shorts, each between a rerouted net
+# and a held clock wire that it could not move), and the router then
+# crashed while writing its pin access points back to the database
+# (signal 11 in odb::dbITerm::setAccessPoint). A router session read from a
+# DEF, as the held nets' special wiring would be there, has not been tried.
 #
 # PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
-# by default); PATCH_THREADS sets the router's threads (14 by default).
+# by default); PATCH_THREADS sets the router's threads (8 by default).
 set patch_in [expr {[info exists ::env(PATCH_IN)] ? $::env(PATCH_IN) : "eco"}]
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
-set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 14}]
-
-# Nets that the router cut, by flow/cut_nets.py, which compares the database
-# written now with the one written before the router ran.
-proc cut_nets {before name} {
-  global flow_dir
-  write_db $flow_dir/$name.odb
-  catch {exec openroad -python -exit flow/cut_nets.py $before $flow_dir/$name.odb 2>@1} report
-  file delete $flow_dir/$name.odb
-  if {![regexp {cut_nets: (\d+) nets cut} $report -> count]} {
-    error "patch: the cut-net check did not run: $report"
-  }
-  set block [ord::get_db_block]
-  set cut {}
-  foreach line [split $report \n] {
-    if {[regexp {^cut_nets: cut (.+)$} $line -> net_name]} {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        error "patch: cut net $net_name not found"
-      }
-      lappend cut $net
-    }
-  }
-  if {[llength $cut] != $count} {
-    error "patch: the cut-net check named [llength $cut] nets and counted $count"
-  }
-  return $cut
-}
+set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 8}]
 
 read_corner_views
 read_db $flow_dir/$patch_in.odb
@@ -181,56 +160,76 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
+# Clock nets held while the router runs
 # Started on the routed database with the trunks' rule in place, the router
 # reported 2,308 met3 spacing markers, each between two shapes of one clock
 # net with the rule, that the ECO stage's routing of the same wires had not
-# reported; in its third optimization iteration it routed those clock nets
-# again, and 66 nets came out open (flow/route_opens.py, whose 20 listed
-# names are all clock nets), with 40 markers after iteration 6
-# (trial on the routes of run route_twelfth_pass, whose GDS passed the
-# sign-off DRC). The rule is therefore off while the router runs, as in the
-# ECO stage's global routing, and back on after it. The nets routed here
-# then keep the default spacing, not the rule's double spacing, from the
-# trunks.
-set rules {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
-    dict set rules [$net getName] [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+# reported, and routed those clock nets again; with the rule off it still
+# routed parts of 512 trunk nets again at the default width and left 18
+# clock nets open (run route_thirteenth_pass). So each clock net that keeps
+# its wires is held: its wire is detached from it and kept in the database,
+# and the same shapes stand on the net as special wires, which the router
+# treats as fixed. After the router the special wires go and the kept wire
+# is attached to its net again, so that the clock nets leave this stage with
+# the very wires that they came with, and without their guides.
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set held {}
+foreach net [sta::find_all_clk_nets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
   }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set shapes 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  # the router stops on a special net's guides (DRT-0218), which the routed
+  # net no longer needs
+  $net clearGuides
+  dict set held [$net getName] [list $wire $shapes]
 }
-puts "patch: the rule taken off [dict size $rules] trunk nets while the router runs"
+puts "patch: [dict size $held] clock nets held as special wires while the router runs"
+
 write_db $flow_dir/${patch}_unrouted.odb
 set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
-
-# Nets that the router cut
-# With the rule off it still cut 8 clock nets that it had not been asked to
-# route (clk_core from 25.96 um of wire to 1.19 um, the others by 14 to 38%;
-# a first run of this stage before run route_thirteenth_pass). Such nets lose their wires and are routed
-# again, up to two more times (see flow/cut_nets.py for what counts as cut).
-for {set round 1} {$round <= 2} {incr round} {
-  set cut [cut_nets $flow_dir/${patch}_unrouted.odb ${patch}_round$round]
-  puts "patch: [llength $cut] nets cut by the router: [lrange [lmap net $cut {$net getName}] 0 19]"
-  if {![llength $cut]} {
-    break
-  }
-  foreach net $cut {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
-}
-if {$round > 2} {
-  set cut [cut_nets $flow_dir/${patch}_unrouted.odb ${patch}_round$round]
-  puts "patch: [llength $cut] nets cut by the router after the last round: [lrange [lmap net $cut {$net getName}] 0 19]"
-}
 set_thread_count $threads
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
+
+# the held nets get their own wires back
+set restored 0
+dict for {name entry} $held {
+  lassign $entry wire shapes
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  incr restored
 }
+puts "patch: $restored held clock nets have their wires back"
 
 set violations [check_antennas -report_file $flow_dir/${patch}_antenna.rpt]
 puts "patch: $violations nets break the antenna rules"
@@ -246,14 +245,11 @@ if {![regexp {route_opens: \d+ nets with less wire} $report]} {
   error "patch: the open-route check did not run: $report"
 }
 
-set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
 extract_routes $flow_dir/${patch}_routed.odb ${patch}_after
 
 # Open nets, by their parasitics: a driver whose net the extraction wrote in
-# pieces is "partially unannotated". flow/cut_nets.py and
-# flow/route_opens.py judge wire lengths and missed the 18 clock nets that
+# pieces is "partially unannotated". The wire-length checks of the stage's
+# first version and flow/route_opens.py missed the 18 clock nets that
 # sign-off found open in run route_thirteenth_pass; this report names those
 # 18 on that run's database and its slow extraction, and none on the ECO
 # database of run route_twelfth_pass.
