@@ -341,3 +341,25 @@ routes after global routing. Hold is the worst of both corners.
      - 42 router violations after the ECO, 3 markers of one VDD short after the patch; sign-off: 18 clock nets open, the short, 26 DRC minimum-area markers on the cut nets
      - 39 antenna nets (175 after the ECO), 255 more diodes, 24 slew misses at ss
      - route_thirteenth_pass.rst
+   * - ``patch_held_trial``
+     - flow of 18cf754 with the patch stage now in ``flow/patch.tcl``; on a copy of the ECO database of ``route_twelfth_pass``
+     - patch stage, router crashed at its end; not signed off
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 6,578 router violations after the first iteration, 178 after iteration 12, all against held clock wires; signal 11 in the write-back
+     - 239 diodes on 134 nets, 5,634 clock nets held as special wires
+     - patch_held_trial.rst
+   * - ``route_fourteenth_pass``
+     - 644a77c RTL (frozen), flow of 18cf754 with runs/route_fourteenth_pass.patch; ECO stage with clock buffers over 0.40 ns resized and a clkbuf_1 ahead of each, on the first detailed routes of ``route_ninth_pass``
+     - GDS and full sign-off run
+     - -0.422 (ECO estimate), -0.493 (sign-off)
+     - +1.433 (sign-off)
+     - -10.54 (sign-off, 44 endpoints)
+     - +0.093 (fast, sign-off)
+     - not reported
+     - 15 router violations after iteration 12; sign-off: 8 shorts (LVS 3 groups), 2 DRC m1.2 markers
+     - 161 antenna nets, 22 slew misses at ss, clock-tree slew 15 pins at 0.508 ns, skew 0.505 ns
+     - route_fourteenth_pass.rst

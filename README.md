@@ -61,7 +61,7 @@ placement.
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
-| `make patch` | antenna diodes beside the gates that the check names on the ECO's routes, those nets routed again on their guides with the other wires kept, and nets that the router cut routed again; not read by `final` (in run `route_thirteenth_pass` it took the antenna nets from 175 to 39 but left 18 clock nets open) |
+| `make patch` | antenna diodes beside the gates that the check names on the ECO's routes, those nets routed again on their guides with the clock nets held as special wires; not read by `final` (in run `route_thirteenth_pass`, without the held nets, it took the antenna nets from 175 to 39 but left 18 clock nets open; with them the router crashed in run `patch_held_trial`) |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -106,7 +106,14 @@ commit ee5c456) made two clock hang buffers clkbuf_8 in the ECO stage and
 added a patch stage after it that puts antenna diodes on the final routes;
 it ended with 18 clock nets open, so the chain at the head is again the one
 of run `route_twelfth_pass` and `make patch` stands outside it
-(runs/route_thirteenth_pass.rst). The stages up to the first
+(runs/route_thirteenth_pass.rst). Run `route_fourteenth_pass` (commit
+18cf754 with runs/route_fourteenth_pass.patch: the ECO stage makes the
+clock buffers near the tree's slew limit stronger and puts a clkbuf_1
+ahead of each to keep its clock edge) reached -0.493 ns and 161 antenna
+nets at sign-off, but its router ended with 15 markers (sign-off routing,
+DRC and LVS fail) and 15 tree pins on the net of a clkbuf_16 stayed over
+0.5 ns, so it is not in the chain either (runs/route_fourteenth_pass.rst).
+The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
 of `route_eighth_pass` on the testbench of commit 2271715, and those checks
@@ -166,8 +173,9 @@ Closed:
 - Both protocol models pass with every fix in place.
 - `make signoff` ran every check in both modes and the own scripts on runs
   `route_seventh_pass`, `route_eighth_pass`, `route_tenth_pass`,
-  `route_twelfth_pass` and `route_thirteenth_pass` (the last with the
-  patch stage in the chain, since taken out). In run `route_twelfth_pass` sign-off `lock`, `design`,
+  `route_twelfth_pass`, `route_thirteenth_pass` (with the patch stage in
+  the chain, since taken out) and `route_fourteenth_pass` (with the ECO
+  change of runs/route_fourteenth_pass.patch, not in the chain). In run `route_twelfth_pass` sign-off `lock`, `design`,
   `size`, `structure`, `bench`, `equiv`, `crossings`, `coverage`, `grid`,
   `parasitics`, `placement`, `power`, `corners`, `gatesim` (24 of 24), `ir`,
   `macros`, `exceptions`, `clocks`, `constrained`, `sdc`, `mutants`, `rtl`
@@ -223,7 +231,17 @@ Open:
   of run `route_thirteenth_pass`, they cleared those pins, but 16 others
   went over (worst 0.508 ns at `clkbuf_leaf_56_net82/A`, on the ECO's own
   extraction) and the ECO's router ended at 42 violations instead of 0, so
-  the resize is not in the chain.
+  the resize is not in the chain. A resize alone brings the loads' clock
+  edge earlier and unbalances the tree (clk_core skew 0.498 to 0.648 ns
+  for `clkhang_8` made clkbuf_8, in a timing session); in run
+  `route_fourteenth_pass` five hang buffers were made clkbuf_8 with a
+  clkbuf_1 ahead of each (skew 0.505 ns at sign-off), and their pins
+  passed, but 15 pins on `clknet_4_11__leaf_net82`, driven by a
+  clkbuf_16, came out at up to 0.508 ns. A clkbuf_16 cannot be made
+  stronger; copies of such drivers with the far half of their loads sped
+  those branches by up to 0.4 ns in a timing session, so a copy would need
+  the same clkbuf_1 ahead. The tree stage itself builds these nets near
+  the limit.
 - Slew and capacitance: 22 pins over 1 ns at the slow corner (worst
   1.409 ns); 7 pins over capacitance at ss and tt, 6 at ff, on read-data
   outputs of the way-1 macros (worst 80.21 fF against 27.56 fF). In run
@@ -240,8 +258,11 @@ Open:
   chain) adds diodes on the final routes and routes only their nets again:
   in run `route_thirteenth_pass` it took 175 antenna nets to 39, but its
   router also cut 18 clock nets (sign-off routing, LVS and parasitics
-  failed) and laid parts of 512 trunk nets at the default width; the clock
-  nets would have to be held while it runs. 22 of the 34 pin and layer
+  failed) and laid parts of 512 trunk nets at the default width. Holding
+  the clock nets as special wires while it runs (run `patch_held_trial`)
+  left 178 router markers against the held wires, which the router cannot
+  move, and the router crashed writing its results back; a session read
+  from a DEF was not tried. 22 of the 34 pin and layer
   pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
   26,872 against at most 11,600 with any diode; they need a buffer or a
   layer change near the pin.
