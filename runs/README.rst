@@ -363,3 +363,14 @@ routes after global routing. Hold is the worst of both corners.
      - 15 router violations after iteration 12; sign-off: 8 shorts (LVS 3 groups), 2 DRC m1.2 markers
      - 161 antenna nets, 22 slew misses at ss, clock-tree slew 15 pins at 0.508 ns, skew 0.505 ns
      - route_fourteenth_pass.rst
+   * - ``route_fifteenth_pass``
+     - flow of 18cf754 with runs/route_fifteenth_pass.patch; the ECO stage of ``route_fourteenth_pass`` with a second antenna repair on the new guides
+     - ECO stage (own extraction), not signed off
+     - -0.422 (ECO estimate), -0.553 after
+     - +0.521 after
+     - 
+     - +0.095 (fast) after
+     - not reported
+     - 26 router violations after iteration 12
+     - 1,113 more antenna diodes (6,792 in all), 169 antenna nets, 56 slew misses
+     - route_fifteenth_pass.rst

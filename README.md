@@ -112,7 +112,11 @@ clock buffers near the tree's slew limit stronger and puts a clkbuf_1
 ahead of each to keep its clock edge) reached -0.493 ns and 161 antenna
 nets at sign-off, but its router ended with 15 markers (sign-off routing,
 DRC and LVS fail) and 15 tree pins on the net of a clkbuf_16 stayed over
-0.5 ns, so it is not in the chain either (runs/route_fourteenth_pass.rst).
+0.5 ns, so it is not in the chain either (runs/route_fourteenth_pass.rst). Run
+`route_fifteenth_pass` repaired antennas once more on the ECO's new guides
+and ended with 169 antenna nets, 26 router markers and -0.553 ns on the
+stage's own extraction, so that repair is not kept either
+(runs/route_fifteenth_pass.rst).
 The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
@@ -262,7 +266,10 @@ Open:
   the clock nets as special wires while it runs (run `patch_held_trial`)
   left 178 router markers against the held wires, which the router cannot
   move, and the router crashed writing its results back; a session read
-  from a DEF was not tried. 22 of the 34 pin and layer
+  from a DEF was not tried. Of the 166 nets, 125 had been under the limit
+  on the routes before the ECO (0.1 to 0.7 of it), and a repair on the
+  ECO's new guides before its routing (run `route_fifteenth_pass`, 1,113
+  more diodes) still ended with 169 nets. 22 of the 34 pin and layer
   pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
   26,872 against at most 11,600 with any diode; they need a buffer or a
   layer change near the pin.
