@@ -273,7 +273,7 @@ Open:
   pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
   26,872 against at most 11,600 with any diode; they need a buffer or a
   layer change near the pin.
-- Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all. Every trunk has the clock_trunk rule.
+- Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all: the pins of 947 of those lie within 7 um of each other and of 1,930 more within 14 um, one or two of the router's 6.9 um cells, where it reaches them on met1 and met2 (counted by pin span on the final database of run `route_twelfth_pass`, in a session outside make). Every trunk has the clock_trunk rule.
 - Global-route overflow: 51 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
   congestion table.
