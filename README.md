@@ -282,7 +282,8 @@ Open:
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI took 31 and 43 minutes on a clean checkout beside other jobs, over the
-  20-minute aim.
+- CI took 31 and 43 minutes on a clean checkout beside other jobs, and
+  37 minutes with an empty HOME on a clean clone of 08b1ae5, over the
+  20-minute aim; most of it is global placement.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
