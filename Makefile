@@ -119,19 +119,18 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.key
 	$(call RUN,eco2) env ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) flow/eco.tcl > $(FLOW)/eco2.log
 	@grep -E '^eco' $(FLOW)/eco2.log | tail -30
 
-# antenna diodes on the ECO's routes, connected by the router on the routed
-# database with the clock nets held; not in the chain (it left 18 clock nets
-# open in run route_thirteenth_pass, and the router crashed with the clock
-# nets held in run patch_held_trial)
+# the patch on the ECO's routes: antenna diodes and buffers, clock buffers
+# near the slew limit, slew, setup and hold repair, and only the touched
+# nets routed again, with the others held (flow/patch.tcl)
 $(FLOW)/patch.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/patch.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
+	$(call key,flow/patch.tcl flow/patch_route.tcl flow/patch_procs.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
 
 $(FLOW)/patch.odb: $(FLOW)/patch.key
 	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log
-	@grep -E '^patch' $(FLOW)/patch.log | tail -30
+	@grep -E '^patch' $(FLOW)/patch.log | grep -v '^patch: buffered' | tail -40
 
-$(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
+$(FLOW)/final.key: FORCE | $(FLOW)/patch.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log

@@ -1,0 +1,264 @@
+source flow/common.tcl
+source flow/library.tcl
+source flow/scan.tcl
+source flow/corners.tcl
+source flow/eco_procs.tcl
+source flow/patch_procs.tcl
+set_thread_count $threads
+
+# Routing session of the patch stage (see flow/patch.tcl)
+#
+# It reads the edited design from a DEF, in which the touched nets have no
+# wires, and the guides of the edit session, holds every other routed net as
+# special wiring, routes the touched nets in detail, adds diodes where their new routes break the
+# antenna rules and routes those nets again, and gives the held nets their
+# wires back. The session starts from a DEF, since on the database that the
+# ECO stage wrote the router crashed while writing pin access points back
+# (run patch_held_trial).
+set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
+set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 8}]
+
+read_corner_views
+read_def $flow_dir/${patch}_edit.def
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+set touched {}
+set file [open $flow_dir/${patch}_touched.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "patch: touched net $name is not in the design"
+  }
+  dict set touched $name 1
+}
+close $file
+set held [hold_nets $touched]
+puts "patch: [dict size $held] nets held, [dict size $touched] nets to route"
+
+# Held nets that block the router
+# With only the touched nets free, the router ends with markers between a
+# touched net and a held one, mostly met1 spacing and shorts at pins, which
+# it cannot mend since the held wire cannot move (67 for the 134 diode nets
+# of the ECO database of run route_twelfth_pass, 689 for 1,147 nets when
+# the nets with wires over new cells were routed again too). The held nets
+# that a marker names are therefore freed, lose their wires, get guides
+# along them and are routed again with the others, up to three times.
+proc free_blocking_nets {report held_name touched_name} {
+  upvar $held_name held
+  upvar $touched_name touched
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set freed {}
+  foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    # split, not a list, since names hold backslashes
+    foreach source [split [string trim $sources] " \t"] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $held $name]} {
+        dict set freed $name 1
+      }
+    }
+  }
+  foreach name [dict keys $freed] {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set wire [dict get $held $name]
+    $wire attach $net
+    guides_from_wire $net
+    odb::dbWire_destroy [$net getWire]
+    dict unset held $name
+    dict set touched $name 1
+  }
+  return [dict size $freed]
+}
+
+# A freed net's guides are the routing cells of its own wire and of its
+# pins, on the wire's layers and on li1 and met1 at the pins. The guides
+# of the edit session's file did not serve: for 4 freed nets they left
+# pins uncovered and the router stopped (DRT-0218).
+proc guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set x_origin [lindex $xs 0]
+  set y_origin [lindex $ys 0]
+  set x_pitch [expr {[lindex $xs 1] - $x_origin}]
+  set y_pitch [expr {[lindex $ys 1] - $y_origin}]
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        dict set boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach layer {li1 met1} {
+      dict set boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+  set cells {}
+  foreach entry [dict keys $boxes] {
+    lassign $entry layer x0 y0 x1 y1
+    set x0 [expr {int(floor(double($x0 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin}]
+    set y0 [expr {int(floor(double($y0 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin}]
+    set x1 [expr {max($x0 + $x_pitch, int(ceil(double($x1 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin)}]
+    set y1 [expr {max($y0 + $y_pitch, int(ceil(double($y1 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin)}]
+    dict set cells [list $layer $x0 $y0 $x1 $y1] 1
+  }
+  $net clearGuides
+  foreach entry [dict keys $cells] {
+    lassign $entry layer x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return [dict size $cells]
+}
+
+proc read_patch_guides {path held} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  read_guides $path
+  foreach name [dict keys $held] {
+    [$block findNet $name] clearGuides
+  }
+}
+
+read_patch_guides $flow_dir/${patch}_guides.txt $held
+set_thread_count $route_threads
+detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+for {set round 1} {$round <= 3} {incr round} {
+  set freed [free_blocking_nets $flow_dir/${patch}_drc.rpt held touched]
+  puts "patch: routing round $round, $freed held nets in the router's markers freed"
+  if {$freed == 0} {
+    break
+  }
+  file copy -force $flow_dir/${patch}_drc.rpt $flow_dir/${patch}_drc_round$round.rpt
+  detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+}
+
+# The new routes can break the antenna rules again; each such net gets
+# diodes and is routed again on its guides, at most twice. The check sees
+# only the touched nets here, since the held ones are special.
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $flow_dir/${patch}_antenna_round$round.rpt]
+  puts "patch: round $round, $violations touched nets break the antenna rules"
+  if {$violations == 0} {
+    break
+  }
+  lassign [read_antenna_report $flow_dir/${patch}_antenna_round$round.rpt] wanted left
+  foreach item $left {
+    puts "patch: round $round left [join $item { }]"
+  }
+  set removed [remove_fillers]
+  set locked [lock_placed_cells]
+  lassign [add_antenna_diodes $wanted ANTENNA_patch_r$round] added nets
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  unlock_cells $locked
+  set strays [remove_stray_diodes]
+  # a diode under a held net's met1 wire cannot be reached (see
+  # nets_over_cells) and goes again; the legalizer, which counts special
+  # wires as blockages, should leave none there
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[string match ANTENNA_patch_r${round}_* [$inst getName]]} {
+      lappend diodes $inst
+    }
+  }
+  set under {}
+  foreach pair [nets_over_cells $diodes 300 50000 $held] {
+    dict set under [lindex $pair 1] 1
+  }
+  foreach name [dict keys $under] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  set added [expr {$added - [dict size $under] - $strays}]
+  puts "patch: round $round, [dict size $under] diodes under held wires taken out"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  place_fillers
+  global_connect
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "patch: round $round, $added diodes on [llength $nets] nets, $strays taken out again"
+  detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+}
+set_thread_count $threads
+
+puts "patch: [release_nets $held] held nets have their wires back"
+# the placement check counts the held nets' special wires over cells as
+# blockages, so it runs once they are plain wires again
+check_placement -verbose
+set violations [check_antennas -report_file $flow_dir/${patch}_antenna.rpt]
+puts "patch: $violations nets break the antenna rules"
+
+# nets left without pins
+set empty 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "patch: $empty nets without pins removed"
+write_db $flow_dir/${patch}_routed.odb
+
+catch {exec openroad -python -exit flow/route_opens.py $flow_dir/${patch}_routed.odb 2>@1} report
+foreach line [split $report \n] {
+  if {[string match route_opens:* $line]} {
+    puts "patch: $line"
+  }
+}
+if {![regexp {route_opens: \d+ nets with less wire} $report]} {
+  error "patch: the open-route check did not run: $report"
+}
+
+extract_routes $flow_dir/${patch}_routed.odb ${patch}_after
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+
+# Open nets, by their parasitics: a driver whose net the extraction wrote in
+# pieces is "partially unannotated". This report names the 18 clock nets
+# that sign-off found open in run route_thirteenth_pass on that run's
+# database, and none on the ECO database of run route_twelfth_pass.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "patch: no parasitic annotation report: $annotation"
+}
+puts "patch: $partial drivers whose nets have partial parasitics (open nets)"
+report_corner_slack "patch"
+puts "patch: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+file rename -force $flow_dir/${patch}_routed.odb $flow_dir/$patch.odb
