@@ -45,8 +45,8 @@ puts "patch: [dict size $held] nets held, [dict size $touched] nets to route"
 # it cannot mend since the held wire cannot move (67 for the 134 diode nets
 # of the ECO database of run route_twelfth_pass, 689 for 1,147 nets when
 # the nets with wires over new cells were routed again too). The held nets
-# that a marker names are therefore freed, lose their wires, get guides
-# along them and are routed again with the others, up to three times.
+# that a marker names are therefore freed, lose their wires, get new guides
+# and are routed again with the others, up to three times.
 proc free_blocking_nets {report held_name touched_name} {
   upvar $held_name held
   upvar $touched_name touched
@@ -69,74 +69,52 @@ proc free_blocking_nets {report held_name touched_name} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
     set wire [dict get $held $name]
     $wire attach $net
-    guides_from_wire $net
     odb::dbWire_destroy [$net getWire]
     dict unset held $name
     dict set touched $name 1
   }
-  return [dict size $freed]
+  return [dict keys $freed]
 }
 
-# A freed net's guides are the routing cells of its own wire and of its
-# pins, on the wire's layers and on li1 and met1 at the pins. The guides
-# of the edit session's file did not serve: for 4 freed nets they left
-# pins uncovered and the router stopped (DRT-0218).
-proc guides_from_wire {net} {
+# The freed nets get guides from a global routing of their own: the
+# touched nets, routed already, are special while it runs, so that it
+# leaves their guides, and the trunks' rule is off, as in the global-route
+# stage. Guides made from a freed net's own wire, on its layers at its
+# routing cells, were refused by the router (DRT-0218, not connected).
+proc route_freed_nets {freed touched} {
+  global flow_dir patch
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set x_origin [lindex $xs 0]
-  set y_origin [lindex $ys 0]
-  set x_pitch [expr {[lindex $xs 1] - $x_origin}]
-  set y_pitch [expr {[lindex $ys 1] - $y_origin}]
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
-      } else {
-        set layers [list [$shape getTechLayer]]
-      }
-      foreach layer $layers {
-        dict set boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+  set routed {}
+  foreach name [dict keys $touched] {
+    if {[lsearch -exact $freed $name] < 0} {
+      set net [$block findNet $name]
+      if {![$net isSpecial]} {
+        $net setSpecial
+        lappend routed $net
       }
     }
   }
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    foreach layer {li1 met1} {
-      dict set boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  set rules {}
+  foreach name $freed {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules $name $rule
+      $net setNonDefaultRule NULL
     }
   }
-  set cells {}
-  foreach entry [dict keys $boxes] {
-    lassign $entry layer x0 y0 x1 y1
-    set x0 [expr {int(floor(double($x0 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin}]
-    set y0 [expr {int(floor(double($y0 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin}]
-    set x1 [expr {max($x0 + $x_pitch, int(ceil(double($x1 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin)}]
-    set y1 [expr {max($y0 + $y_pitch, int(ceil(double($y1 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin)}]
-    dict set cells [list $layer $x0 $y0 $x1 $y1] 1
+  global_route -allow_congestion
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
   }
-  $net clearGuides
-  foreach entry [dict keys $cells] {
-    lassign $entry layer x0 y0 x1 y1
-    set tech_layer [$tech findLayer $layer]
-    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  foreach net $routed {
+    $net clearSpecial
   }
-  return [dict size $cells]
 }
 
 proc read_patch_guides {path held} {
@@ -155,10 +133,11 @@ set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 for {set round 1} {$round <= 3} {incr round} {
   set freed [free_blocking_nets $flow_dir/${patch}_drc.rpt held touched]
-  puts "patch: routing round $round, $freed held nets in the router's markers freed"
-  if {$freed == 0} {
+  puts "patch: routing round $round, [llength $freed] held nets in the router's markers freed"
+  if {![llength $freed]} {
     break
   }
+  route_freed_nets $freed $touched
   file copy -force $flow_dir/${patch}_drc.rpt $flow_dir/${patch}_drc_round$round.rpt
   detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 }
