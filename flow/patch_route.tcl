@@ -117,18 +117,45 @@ proc route_freed_nets {freed touched} {
   }
 }
 
-proc read_patch_guides {path held} {
+# The touched nets' guides from the edit session's file. read_guides is not
+# used: after it, every later global routing of the session wrote the
+# file's guides back onto all nets, so that the freed nets got the guides
+# of their old routes, which left 172 of their pins uncovered (DRT-0215)
+# and stopped the router (DRT-0218).
+proc read_touched_guides {path touched} {
   set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    $net clearGuides
+  set tech [ord::get_db_tech]
+  set file [open $path]
+  set net NULL
+  set count 0
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "(" || $line eq ""} {
+      continue
+    } elseif {$line eq ")"} {
+      set net NULL
+    } elseif {[regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$} $line -> x0 y0 x1 y1 layer_name]} {
+      if {$net ne "NULL"} {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+          error "patch: unknown layer $layer_name in the guides"
+        }
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        incr count
+      }
+    } elseif {[dict exists $touched $line]} {
+      # a net's name; only the touched nets' guides are read
+      set net [$block findNet $line]
+      $net clearGuides
+    } else {
+      set net NULL
+    }
   }
-  read_guides $path
-  foreach name [dict keys $held] {
-    [$block findNet $name] clearGuides
-  }
+  close $file
+  return $count
 }
 
-read_patch_guides $flow_dir/${patch}_guides.txt $held
+puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $touched] guides of touched nets read"
 set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 for {set round 1} {$round <= 3} {incr round} {
