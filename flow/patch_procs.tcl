@@ -173,37 +173,42 @@ proc touched_nets {snapshot} {
 proc hold_nets {keep} {
   set block [ord::get_db_block]
   set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $keep [$net getName]]} {
+      continue
+    }
+    dict set held [$net getName] [hold_net $net]
+  }
+  return $held
+}
+
+# Holds one routed net as above and returns its detached wire.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $keep [$net getName]]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
-    $wire detach
-    $net setSpecial
-    $net clearGuides
-    dict set held [$net getName] $wire
   }
-  return $held
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  return $wire
 }
 
 # The held nets get their own wires back and are plain signal nets again.

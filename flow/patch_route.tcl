@@ -72,20 +72,58 @@ proc free_blocking_nets {report held_name touched_name} {
     foreach iterm [$net getITerms] {
       $iterm clearSpecial
     }
-    set wire [dict get $held $name]
-    $wire attach $net
-    odb::dbWire_destroy [$net getWire]
+    # the wire stays detached, in case the net is held again
+    dict set freed $name [dict get $held $name]
     dict unset held $name
     dict set touched $name 1
   }
-  return [dict keys $freed]
+  return $freed
+}
+
+# A freed net whose pins the new guides do not all cover is held again
+# with its old wire: in a trial, 6 of 99 freed nets came out of the global
+# routing with pins outside their guides (DRT-0215) and the router stopped
+# on them (DRT-0218); the cause was not found. Returns their names.
+proc hold_uncovered_nets {freed held_name touched_name} {
+  upvar $held_name held
+  upvar $touched_name touched
+  set block [ord::get_db_block]
+  set again {}
+  dict for {name wire} $freed {
+    set net [$block findNet $name]
+    set guides [$net getGuides]
+    set covered 1
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set hit 0
+      foreach guide $guides {
+        set box [$guide getBox]
+        if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} {
+      $wire attach $net
+      dict set held $name [hold_net $net]
+      dict unset touched $name
+      lappend again $name
+    }
+  }
+  return $again
 }
 
 # The freed nets get guides from a global routing of their own: the
 # touched nets, routed already, are special while it runs, so that it
 # leaves their guides, and the trunks' rule is off, as in the global-route
-# stage. Guides made from a freed net's own wire, on its layers at its
-# routing cells, were refused by the router (DRT-0218, not connected).
+# stage. With guides made from a freed net's own wire, and with its old
+# guides from the edit session, the router stopped on the same 6 nets as
+# after this routing (DRT-0218; see hold_uncovered_nets).
 proc route_freed_nets {freed touched} {
   global flow_dir patch
   set block [ord::get_db_block]
@@ -160,11 +198,13 @@ set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 for {set round 1} {$round <= 3} {incr round} {
   set freed [free_blocking_nets $flow_dir/${patch}_drc.rpt held touched]
-  puts "patch: routing round $round, [llength $freed] held nets in the router's markers freed"
-  if {![llength $freed]} {
+  puts "patch: routing round $round, [dict size $freed] held nets in the router's markers freed"
+  if {![dict size $freed]} {
     break
   }
-  route_freed_nets $freed $touched
+  route_freed_nets [dict keys $freed] $touched
+  set again [hold_uncovered_nets $freed held touched]
+  puts "patch: routing round $round, [llength $again] freed nets held again, their pins outside the new guides: $again"
   file copy -force $flow_dir/${patch}_drc.rpt $flow_dir/${patch}_drc_round$round.rpt
   detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 }
