@@ -16,7 +16,7 @@ set_thread_count $threads
 # ECO stage wrote the router crashed while writing pin access points back
 # (run patch_held_trial).
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
-set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 8}]
+set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 14}]
 
 read_corner_views
 read_def $flow_dir/${patch}_edit.def
@@ -46,7 +46,7 @@ puts "patch: [dict size $held] nets held, [dict size $touched] nets to route"
 # of the ECO database of run route_twelfth_pass, 689 for 1,147 nets when
 # the nets with wires over new cells were routed again too). The held nets
 # that a marker names are therefore freed, lose their wires, get new guides
-# and are routed again with the others, up to three times.
+# and are routed again with the others, up to twice.
 proc free_blocking_nets {report held_name touched_name} {
   upvar $held_name held
   upvar $touched_name touched
@@ -196,7 +196,7 @@ proc read_touched_guides {path touched} {
 puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $touched] guides of touched nets read"
 set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set freed [free_blocking_nets $flow_dir/${patch}_drc.rpt held touched]
   puts "patch: routing round $round, [dict size $freed] held nets in the router's markers freed"
   if {![dict size $freed]} {
@@ -206,7 +206,34 @@ for {set round 1} {$round <= 3} {incr round} {
   set again [hold_uncovered_nets $freed held touched]
   puts "patch: routing round $round, [llength $again] freed nets held again, their pins outside the new guides: $again"
   file copy -force $flow_dir/${patch}_drc.rpt $flow_dir/${patch}_drc_round$round.rpt
-  detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
+  # The router refused 6 of 93 freed nets whose guides cover their pins by
+  # the check above (DRT-0218, the cause not found): the nets that it names
+  # are held again with their old wires, and it runs once more.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set refused {}
+    foreach {-> name} [regexp -all -inline {DRT-0218\] Guide is not connected to design for net (\S+)} $log] {
+      if {[dict exists $freed $name] && [dict exists $touched $name]} {
+        lappend refused $name
+      }
+    }
+    if {$attempt > 2 || ![llength $refused]} {
+      error "patch: the router stopped: $message"
+    }
+    set block [ord::get_db_block]
+    foreach name $refused {
+      set net [$block findNet $name]
+      [dict get $freed $name] attach $net
+      dict set held $name [hold_net $net]
+      dict unset touched $name
+    }
+    puts "patch: routing round $round, the router refused [llength $refused] freed nets, held again: $refused"
+  }
 }
 
 # The new routes can break the antenna rules again; each such net gets
