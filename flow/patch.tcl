@@ -14,9 +14,13 @@ set_thread_count $threads
 # in run route_twelfth_pass). This stage mends them on those routes: antenna
 # diodes beside the gates that the check names, and slew, capacitance, setup
 # and hold repair on the routes' own extracted parasitics; only new and
-# changed cells move. Then only the nets that these edits touched are routed
-# again, in a session read from a DEF of the edited design
-# (flow/patch_route.tcl), where every other net is held as special wiring.
+# changed cells move. Then the nets that these edits touched are routed
+# again in a session of its own (flow/patch_route.tcl), where the router
+# keeps the other nets' wires but may move them.
+#
+# The stage is not in the chain (make patch; final reads the ECO's
+# database): in every form of its routing session tried, the router left
+# markers against held nets or cut clock nets (runs/patch_def_trials.rst).
 #
 # Two earlier forms of the stage ran the router on the routed database
 # itself. With the trunks' rule off it took the antenna nets from 175 to 39
@@ -26,7 +30,7 @@ set_thread_count $threads
 # points back to the database (run patch_held_trial).
 #
 # PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
-# by default); PATCH_THREADS sets the router's threads (8 by default);
+# by default); PATCH_THREADS sets the router's threads (14 by default);
 # PATCH_REPAIR=0 leaves out the timing and electrical repair.
 set patch_in [expr {[info exists ::env(PATCH_IN)] ? $::env(PATCH_IN) : "eco"}]
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]

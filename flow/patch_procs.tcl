@@ -581,3 +581,66 @@ proc buffer_drivers {pins buffer_cell} {
   }
   return [dict keys $drivers]
 }
+
+# Guides along a routed net's own wire
+# The guides that the edit session writes (write_guides) for the nets that
+# it did not route are not whole: some nets' pieces lie apart, and with them
+# the router left 5 clock nets open. A routed net's guides are therefore
+# the routing cells of its own wire, on the wire's layers, and of its pins
+# on li1 and met1; a via's two layers name each other, as global routing
+# writes them. Returns the number of guides.
+proc guides_from_wire {net} {
+  global gcell_grid
+  set tech [ord::get_db_tech]
+  if {![info exists gcell_grid]} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set gcell_grid [list [lindex $xs 0] [lindex $ys 0] [expr {[lindex $xs 1] - [lindex $xs 0]}] [expr {[lindex $ys 1] - [lindex $ys 0]}]]
+  }
+  lassign $gcell_grid x_origin y_origin x_pitch y_pitch
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        dict set boxes [list $bottom $top [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+        dict set boxes [list $top $bottom [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        dict set boxes [list $layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    dict set boxes [list li1 met1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    dict set boxes [list met1 li1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  set cells {}
+  foreach entry [dict keys $boxes] {
+    lassign $entry layer via_layer x0 y0 x1 y1
+    set x0 [expr {int(floor(double($x0 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin}]
+    set y0 [expr {int(floor(double($y0 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin}]
+    set x1 [expr {max($x0 + $x_pitch, int(ceil(double($x1 - $x_origin) / $x_pitch)) * $x_pitch + $x_origin)}]
+    set y1 [expr {max($y0 + $y_pitch, int(ceil(double($y1 - $y_origin) / $y_pitch)) * $y_pitch + $y_origin)}]
+    dict set cells [list $layer $via_layer $x0 $y0 $x1 $y1] 1
+  }
+  $net clearGuides
+  foreach entry [dict keys $cells] {
+    lassign $entry layer via_layer x0 y0 x1 y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return [dict size $cells]
+}
+

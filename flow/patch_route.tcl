@@ -8,18 +8,26 @@ set_thread_count $threads
 
 # Routing session of the patch stage (see flow/patch.tcl)
 #
-# It reads the edited design from a DEF, in which the touched nets have no
-# wires, and the guides of the edit session, holds every other routed net as
-# special wiring, routes the touched nets in detail, adds diodes where their new routes break the
-# antenna rules and routes those nets again, and gives the held nets their
-# wires back. The session starts from a DEF, since on the database that the
-# ECO stage wrote the router crashed while writing pin access points back
-# (run patch_held_trial).
+# It reads the edited design, in which the touched nets have no wires, and
+# the guides of the edit session's global routing, routes the touched nets
+# in detail with the trunks' rule off, and lets the router move the other
+# nets' wires where they are in the way, but for a few clock nets held as
+# special wiring (see PATCH_HOLD below); the held nets then get their
+# wires back and the trunks their rule.
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
 set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 14}]
 
 read_corner_views
-read_def $flow_dir/${patch}_edit.def
+# PATCH_FROM_DEF=1 reads the edit session's DEF in place of its database.
+# A database read from a DEF is flat, without the 62 module instances of the
+# edit session's, and the timer then found none of its instances in the
+# extracted parasitics (STA-1648), so the database is read by default; the
+# router crash on a held database of run patch_held_trial did not recur.
+if {[info exists ::env(PATCH_FROM_DEF)]} {
+  read_def $flow_dir/${patch}_edit.def
+} else {
+  read_db $flow_dir/${patch}_edit.odb
+}
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment met1 0.2
@@ -36,7 +44,64 @@ foreach name [split [string trim [read $file]] \n] {
   dict set touched $name 1
 }
 close $file
-set held [hold_nets $touched]
+# What is held while the router runs (PATCH_HOLD): "none" (the default)
+# holds only the clock nets that the router opened in a trial, and the
+# router keeps every other net's wire as its first solution and may move it;
+# "clock" holds every clock net; "all" every net that is not touched, with
+# rounds that free the held nets in the router's markers and antenna rounds
+# (runs/patch_def_trials.rst gives what each did).
+set hold_mode [expr {[info exists ::env(PATCH_HOLD)] ? $::env(PATCH_HOLD) : "none"}]
+set rules {}
+if {$hold_mode eq "none"} {
+  # nothing is held; the trunks' rule is off while the router runs, since
+  # with it the router reported 2,308 met3 spacing markers between shapes of
+  # one clock net on the ECO's routes (run route_thirteenth_pass)
+  set keep {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set keep [$net getName] 1
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        dict set rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+  # The router, given the clock nets free with their rule off, left these
+  # clock nets open in a trial on the ECO's routes (found by
+  # flow/route_opens.py), with guides from the edit session and with guides
+  # along their own wires alike; they are held.
+  set opened {clk_core clknet_1_1_0_net82_regs clknet_2_2_0_net82 clknet_3_6_0_net82_regs clknet_5_0_0_net82_regs clknet_leaf_46_net81}
+  set hold_only $keep
+  foreach name $opened {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "patch: clock net $name not found"
+    }
+    dict unset hold_only $name
+    if {[dict exists $rules $name]} {
+      $net setNonDefaultRule [dict get $rules $name]
+      dict unset rules $name
+    }
+  }
+  set held [hold_nets $hold_only]
+  foreach name [dict keys $held] {
+    dict unset keep $name
+  }
+  set guided $keep
+} elseif {$hold_mode eq "clock"} {
+  set keep $touched
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set keep [$net getName] 1
+    }
+  }
+  set held [hold_nets $keep]
+  set guided $keep
+} else {
+  set held [hold_nets $touched]
+  set guided $touched
+}
 puts "patch: [dict size $held] nets held, [dict size $touched] nets to route"
 
 # Held nets that block the router
@@ -193,10 +258,26 @@ proc read_touched_guides {path touched} {
   return $count
 }
 
-puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $touched] guides of touched nets read"
+if {[info exists ::env(PATCH_WIRE_GUIDES)]} {
+  puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $touched] guides of touched nets read"
+  set along 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      incr along [guides_from_wire $net]
+    }
+  }
+  puts "patch: $along guides along the other nets' wires"
+} else {
+  puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $guided] guides read"
+}
 set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
-for {set round 1} {$round <= 2} {incr round} {
+set rounds [expr {$hold_mode eq "all" ? 2 : 0}]
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+puts "patch: [dict size $rules] trunk rules restored"
+for {set round 1} {$round <= $rounds} {incr round} {
   set freed [free_blocking_nets $flow_dir/${patch}_drc.rpt held touched]
   puts "patch: routing round $round, [dict size $freed] held nets in the router's markers freed"
   if {![dict size $freed]} {
@@ -239,7 +320,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # The new routes can break the antenna rules again; each such net gets
 # diodes and is routed again on its guides, at most twice. The check sees
 # only the touched nets here, since the held ones are special.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas -report_file $flow_dir/${patch}_antenna_round$round.rpt]
   puts "patch: round $round, $violations touched nets break the antenna rules"
   if {$violations == 0} {
@@ -316,22 +397,16 @@ if {![regexp {route_opens: \d+ nets with less wire} $report]} {
   error "patch: the open-route check did not run: $report"
 }
 
-extract_routes $flow_dir/${patch}_routed.odb ${patch}_after
-set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
-
-# Open nets, by their parasitics: a driver whose net the extraction wrote in
-# pieces is "partially unannotated". This report names the 18 clock nets
-# that sign-off found open in run route_thirteenth_pass on that run's
-# database, and none on the ECO database of run route_twelfth_pass.
-utl::teeStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "patch: no parasitic annotation report: $annotation"
+# The timing report runs in a session of its own on the written database:
+# in this session, read from a DEF, the timer found none of the instances
+# of the extracted parasitics (STA-1648) and the constraints did not load.
+set ::env(PATCH_OUT) $patch
+exec openroad -no_init -exit flow/patch_report.tcl > $flow_dir/${patch}_report.log 2>@1
+set file [open $flow_dir/${patch}_report.log]
+foreach line [split [read $file] \n] {
+  if {[string match patch* $line]} {
+    puts $line
+  }
 }
-puts "patch: $partial drivers whose nets have partial parasitics (open nets)"
-report_corner_slack "patch"
-puts "patch: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+close $file
 file rename -force $flow_dir/${patch}_routed.odb $flow_dir/$patch.odb
