@@ -374,3 +374,14 @@ routes after global routing. Hold is the worst of both corners.
      - 26 router violations after iteration 12
      - 1,113 more antenna diodes (6,792 in all), 169 antenna nets, 56 slew misses
      - route_fifteenth_pass.rst
+   * - ``patch_def_trials``
+     - patch stage of 6a47ef9 to 5c40691 on the ECO database of a463a4f (same figures as ``route_twelfth_pass``); routing sessions run by hand
+     - patch stage (own extraction), not signed off
+     - -0.491 (edit estimate); -0.633 after the last form
+     - +0.567 after the last form
+     - 
+     - +0.037 (fast) after the last form
+     - not reported
+     - 67 to 689 router markers with the other nets held; 0 with them free, but 5 to 16 clock nets cut
+     - 239 diodes, 34 buf_8 at pins, 26 buf_8 after drivers, 3 clock buffers resized with a clkbuf_1 ahead; 19 to 24 antenna nets
+     - patch_def_trials.rst

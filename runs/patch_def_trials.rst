@@ -1,10 +1,13 @@
 patch_def_trials
 ================
-The patch stage of commits 6a47ef9 to b1def87 and its variants, on the
-ECO database of the chain: once in a second checkout on the ECO database
-of run ``route_twelfth_pass`` (at 7 router threads), and once in the main
-build on the ECO stage that ``make eco`` made again at commit a463a4f (at 8
-and 14 router threads). The ECO stage at a463a4f reproduced run
+The patch stage of commits 6a47ef9 to 5c40691 and its variants, on the
+ECO database of the chain. The first three tries of the table below ran in
+a second checkout on the ECO database of run ``route_twelfth_pass``, at 7
+router threads; the others in the main build, on the ECO stage that ``make
+eco`` made again at commit a463a4f, whose edit session ran inside ``make
+signoff`` at 6a47ef9 (the make run stopped in its routing session) and
+whose routing sessions were then run by hand at 14 threads, each with its
+own output name, from the same edit session's files. The ECO stage at a463a4f reproduced run
 ``route_twelfth_pass`` to the figure: 166 antenna nets, 0 router markers,
 -0.522 ns clk_core setup, 22 slew and 7 capacitance violations on its own
 extraction, in 79 minutes. No sign-off run was made. Figures are the
@@ -145,10 +148,18 @@ wires), freeing those nets needs another router run in the same session,
 which the router refuses (DRT-0218, DRT-0053), and with the clock nets free
 and their rule off it cuts clock nets (5 to 16), as the first patch stage
 did. What the runs show is that the edits themselves hold: on the routes
-that passed the router, the antenna nets fell from 166 to 19 to 24 and the
-capacitance violations from 7 to 0. The stage stays outside the chain
+of the four forms that passed the router the antenna nets were 19 to 24
+(166 before), and in the last form, the only one whose extraction loaded,
+no capacitance violation was left (7 before); its setup (-0.633 ns) and
+slew (118 violations) were worse, with clock nets cut. The stage stays
+outside the chain
 (``make patch``, default: the last form above), and the chain is again that
 of run ``route_twelfth_pass``, whose figures the README keeps. Not tried:
 freeing the held nets of the markers in a new session read from the
 routed database each time, and holding the clock nets as special wiring
 with their met1 parts left free.
+
+The picture is of the last form's routed database (its DEF, written
+afterwards in a session outside make).
+
+.. image:: patch_def_trials.png

@@ -61,7 +61,7 @@ placement.
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
-| `make patch` | antenna diodes beside the gates that the check names on the ECO's routes, those nets routed again on their guides with the clock nets held as special wires; not read by `final` (in run `route_thirteenth_pass`, without the held nets, it took the antenna nets from 175 to 39 but left 18 clock nets open; with them the router crashed in run `patch_held_trial`) |
+| `make patch` | the patch on the ECO's routes: antenna diodes, buffers at pins that diodes cannot mend and after drivers over the slew or capacitance limit, the hang clock buffers over 0.47 ns made clkbuf_8 with a clkbuf_1 ahead, slew, setup and hold repair, then the touched nets routed again in a session of their own; not read by `final`, since every form of its routing tried left router markers or cut clock nets (runs/patch_def_trials.rst) |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -116,7 +116,17 @@ DRC and LVS fail) and 15 tree pins on the net of a clkbuf_16 stayed over
 `route_fifteenth_pass` repaired antennas once more on the ECO's new guides
 and ended with 169 antenna nets, 26 router markers and -0.553 ns on the
 stage's own extraction, so that repair is not kept either
-(runs/route_fifteenth_pass.rst).
+(runs/route_fifteenth_pass.rst). At commit a463a4f `make eco` made the
+ECO stage again and reproduced run `route_twelfth_pass` to the figure
+(166 antenna nets, 0 router markers, -0.522 ns on its own extraction). On
+that database, the patch stage of commits 6a47ef9 to 5c40691
+(runs/patch_def_trials.rst) left 19 to 24 antenna nets (166 before) in
+each form whose routes passed the router, and in the last form no
+capacitance miss (7 before) on its own extraction, but none of its routing
+forms kept every net whole and passed the router:
+with the other nets held the router ended with 67 to 689 markers against
+them, and with the clock nets free it cut 5 to 16 of them, so the chain is
+still that of run `route_twelfth_pass`.
 The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
@@ -266,13 +276,17 @@ Open:
   the clock nets as special wires while it runs (run `patch_held_trial`)
   left 178 router markers against the held wires, which the router cannot
   move, and the router crashed writing its results back; a session read
-  from a DEF was not tried. Of the 166 nets, 125 had been under the limit
+  from a DEF was tried in runs/patch_def_trials.rst, with the same
+  outcome in other forms (markers against held nets; clock nets cut when
+  free; a database read from a DEF is flat, and its extraction did not
+  load into the timer). Of the 166 nets, 125 had been under the limit
   on the routes before the ECO (0.1 to 0.7 of it), and a repair on the
   ECO's new guides before its routing (run `route_fifteenth_pass`, 1,113
   more diodes) still ended with 169 nets. 22 of the 34 pin and layer
   pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
-  26,872 against at most 11,600 with any diode; they need a buffer or a
-  layer change near the pin.
+  26,872 against at most 11,600 with any diode; a buf_8 next to each such
+  pin, in the patch stage, cleared them on the routes that passed the
+  router (runs/patch_def_trials.rst).
 - Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all: the pins of 947 of those lie within 7 um of each other and of 1,930 more within 14 um, one or two of the router's 6.9 um cells, where it reaches them on met1 and met2 (counted by pin span on the final database of run `route_twelfth_pass`, in a session outside make). Every trunk has the clock_trunk rule.
 - Global-route overflow: 51 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
@@ -285,5 +299,10 @@ Open:
 - CI took 31 and 43 minutes on a clean checkout beside other jobs, and
   37 minutes with an empty HOME on a clean clone of 08b1ae5, over the
   20-minute aim; most of it is global placement.
+- The router of this OpenROAD keeps its design between two runs in one
+  session: a net that was special in the first run stays so to the second
+  (DRT-0218 on freed nets, then DRT-0053, runs/patch_def_trials.rst), so a
+  routing that frees nets after the router's markers needs a session for
+  each run.
 - Replayed requests are reissued on every wake-up, so a load to a line whose
   fill has just finished can take 40 to 100 cycles.
