@@ -135,6 +135,12 @@ try:
        8 more), that is clock nets cut, as in run ``route_thirteenth_pass``;
        clk_core -0.633 ns setup, +0.238 ns hold, at ff +0.037 ns; clk_axi
        +0.567 and +0.081 ns; 118 slew and 0 capacitance violations
+   * - every other net held, read from the edit session's database, as a
+       first round for freeing in new sessions
+     - every other net
+     - 173 markers after iteration 12; then the router crashed writing its
+       pin access points back (signal 11 in dbITerm::setAccessPoint), as
+       in run ``patch_held_trial``
 
 The edit session took 11 minutes, each routing session 8 to 25 minutes at
 14 threads.
@@ -154,10 +160,12 @@ no capacitance violation was left (7 before); its setup (-0.633 ns) and
 slew (118 violations) were worse, with clock nets cut. The stage stays
 outside the chain
 (``make patch``, default: the last form above), and the chain is again that
-of run ``route_twelfth_pass``, whose figures the README keeps. Not tried:
-freeing the held nets of the markers in a new session read from the
-routed database each time, and holding the clock nets as special wiring
-with their met1 parts left free.
+of run ``route_twelfth_pass``, whose figures the README keeps. Freeing
+the held nets of the markers in a new session each time was begun but
+needs sessions read from a DEF, since on the database the router crashed
+with every other net held, and a DEF gives a flat database. Not tried:
+giving the free clock nets guides wide enough to reconnect, and holding
+the clock nets with their met1 parts left free.
 
 The picture is of the last form's routed database (its DEF, written
 afterwards in a session outside make).
