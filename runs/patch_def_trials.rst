@@ -155,11 +155,13 @@ which the router refuses (DRT-0218, DRT-0053), and with the clock nets free
 and their rule off it cuts clock nets (5 to 16), as the first patch stage
 did. What the runs show is that the edits themselves hold: on the routes
 of the four forms that passed the router the antenna nets were 19 to 24
-(166 before), and in the last form, the only one whose extraction loaded,
-no capacitance violation was left (7 before); its setup (-0.633 ns) and
-slew (118 violations) were worse, with clock nets cut. The stage stays
+(166 before), and in the form read from the database with 6 clock nets
+held, the only one of them whose extraction loaded, no capacitance
+violation was left (7 before); its setup (-0.633 ns) and slew (118
+violations) were worse, with clock nets cut. The stage stays
 outside the chain
-(``make patch``, default: the last form above), and the chain is again that
+(``make patch``, default: the form read from the database with 6 clock
+nets held), and the chain is again that
 of run ``route_twelfth_pass``, whose figures the README keeps. Freeing
 the held nets of the markers in a new session each time was begun but
 needs sessions read from a DEF, since on the database the router crashed

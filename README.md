@@ -121,8 +121,9 @@ ECO stage again and reproduced run `route_twelfth_pass` to the figure
 (166 antenna nets, 0 router markers, -0.522 ns on its own extraction). On
 that database, the patch stage of commits 6a47ef9 to 5c40691
 (runs/patch_def_trials.rst) left 19 to 24 antenna nets (166 before) in
-each form whose routes passed the router, and in the last form no
-capacitance miss (7 before) on its own extraction, but none of its routing
+each form whose routes passed the router, and, read from the database
+with 6 clock nets held, no capacitance miss (7 before) on its own
+extraction, but none of its routing
 forms kept every net whole and passed the router:
 with the other nets held the router ended with 67 to 689 markers against
 them, and with the clock nets free it cut 5 to 16 of them, so the chain is
