@@ -297,9 +297,11 @@ Open:
   only.
 - The cell count is 38% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI took 31 and 43 minutes on a clean checkout beside other jobs, and
-  37 minutes with an empty HOME on a clean clone of 08b1ae5, over the
-  20-minute aim; most of it is global placement.
+- CI took 31 and 43 minutes on a clean checkout beside other jobs, 37
+  minutes with an empty HOME on a clean clone of 08b1ae5, and 23 minutes
+  on clean clones of 5c40691 and e36cbe3 with an empty HOME, the two side
+  by side; the commits after e36cbe3 change only the README and runs/.
+  That is over the 20-minute aim; most of it is global placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session: a net that was special in the first run stays so to the second
   (DRT-0218 on freed nets, then DRT-0053, runs/patch_def_trials.rst), so a
