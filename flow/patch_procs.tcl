@@ -644,3 +644,47 @@ proc guides_from_wire {net} {
   return [dict size $cells]
 }
 
+
+# Guides over the whole box of a routed net's wire and pins, on li1 to met4,
+# so that the router can mend the net anywhere inside it. Returns the
+# number of guides.
+proc box_guides {net} {
+  set tech [ord::get_db_tech]
+  set x0 {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {$x0 eq ""} {
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$shape xMin])}]
+        set y0 [expr {min($y0, [$shape yMin])}]
+        set x1 [expr {max($x1, [$shape xMax])}]
+        set y1 [expr {max($y1, [$shape yMax])}]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  $net clearGuides
+  set count 0
+  foreach layer {li1 met1 met2 met3 met4} {
+    set tech_layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    incr count
+  }
+  return $count
+}

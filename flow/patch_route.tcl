@@ -270,6 +270,18 @@ if {[info exists ::env(PATCH_WIRE_GUIDES)]} {
 } else {
   puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $guided] guides read"
 }
+# PATCH_CLOCK_GUIDES=box gives each free clock net that keeps its wire
+# guides over its whole box (box_guides), in place of the edit session's
+if {[info exists ::env(PATCH_CLOCK_GUIDES)]} {
+  set boxed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      box_guides $net
+      incr boxed
+    }
+  }
+  puts "patch: $boxed clock nets get guides over their boxes"
+}
 set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/${patch}_drc.rpt -verbose 1 -droute_end_iter 12
 set rounds [expr {$hold_mode eq "all" ? 2 : 0}]

@@ -135,6 +135,13 @@ try:
        8 more), that is clock nets cut, as in run ``route_thirteenth_pass``;
        clk_core -0.633 ns setup, +0.238 ns hold, at ff +0.037 ns; clk_axi
        +0.567 and +0.081 ns; 118 slew and 0 capacitance violations
+   * - the same, with each free clock net's guides over its whole box
+       (``PATCH_CLOCK_GUIDES=box``)
+     - 6 clock nets
+     - 0 markers, 20 antenna nets, no open route by
+       ``flow/route_opens.py``; 19 clock drivers without whole parasitics,
+       so the cut clock nets do not come from their guides; -0.660 ns
+       setup, +0.037 ns hold at ff, 118 slew and 0 capacitance violations
    * - every other net held, read from the edit session's database, as a
        first round for freeing in new sessions
      - every other net
@@ -165,9 +172,11 @@ nets held), and the chain is again that
 of run ``route_twelfth_pass``, whose figures the README keeps. Freeing
 the held nets of the markers in a new session each time was begun but
 needs sessions read from a DEF, since on the database the router crashed
-with every other net held, and a DEF gives a flat database. Not tried:
-giving the free clock nets guides wide enough to reconnect, and holding
-the clock nets with their met1 parts left free.
+with every other net held, and a DEF gives a flat database. Guides over a
+free clock net's whole box did not keep the clock nets whole either. Not
+tried: holding the clock nets with their met1 parts left free, and
+keeping the trunks' rule on while the router runs on a database read from
+the edit session.
 
 The picture is of the last form's routed database (its DEF, written
 afterwards in a session outside make).
