@@ -53,15 +53,16 @@ close $file
 set hold_mode [expr {[info exists ::env(PATCH_HOLD)] ? $::env(PATCH_HOLD) : "none"}]
 set rules {}
 if {$hold_mode eq "none"} {
-  # nothing is held; the trunks' rule is off while the router runs, since
-  # with it the router reported 2,308 met3 spacing markers between shapes of
-  # one clock net on the ECO's routes (run route_thirteenth_pass)
+  # nothing is held; the trunks' rule is off while the router runs (unless
+  # PATCH_KEEP_RULE is set), since with it the router reported 2,308 met3
+  # spacing markers between shapes of one clock net on the ECO's routes
+  # (run route_thirteenth_pass)
   set keep {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set keep [$net getName] 1
       set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
+      if {$rule ne "NULL" && ![info exists ::env(PATCH_KEEP_RULE)]} {
         dict set rules [$net getName] $rule
         $net setNonDefaultRule NULL
       }

@@ -142,6 +142,13 @@ try:
        ``flow/route_opens.py``; 19 clock drivers without whole parasitics,
        so the cut clock nets do not come from their guides; -0.660 ns
        setup, +0.037 ns hold at ff, 118 slew and 0 capacitance violations
+   * - the same, with the trunks' rule kept on while the router runs
+       (``PATCH_KEEP_RULE=1``)
+     - 6 clock nets
+     - 0 markers after iteration 12 (11 after iteration 11), 27 antenna
+       nets, but 65 nets open by ``flow/route_opens.py`` (clock nets among
+       them) and 205 drivers without whole parasitics; -0.768 ns setup,
+       -0.065 ns hold at ff
    * - every other net held, read from the edit session's database, as a
        first round for freeing in new sessions
      - every other net
@@ -173,10 +180,9 @@ of run ``route_twelfth_pass``, whose figures the README keeps. Freeing
 the held nets of the markers in a new session each time was begun but
 needs sessions read from a DEF, since on the database the router crashed
 with every other net held, and a DEF gives a flat database. Guides over a
-free clock net's whole box did not keep the clock nets whole either. Not
-tried: holding the clock nets with their met1 parts left free, and
-keeping the trunks' rule on while the router runs on a database read from
-the edit session.
+free clock net's whole box did not keep the clock nets whole either, and
+with the trunks' rule kept on the router left 65 nets open. Not tried:
+holding the clock nets with their met1 parts left free.
 
 The picture is of the last form's routed database (its DEF, written
 afterwards in a session outside make).
