@@ -121,17 +121,16 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.key
 
 # the patch on the ECO's routes: antenna diodes and buffers, clock buffers
 # near the slew limit, slew, setup and hold repair, and the touched nets
-# routed again (flow/patch.tcl); not read by final: in every form tried it
-# left router markers or clock nets open (runs/patch_def_trials.rst)
+# routed again (flow/patch.tcl, runs/patch_def_trials.rst)
 $(FLOW)/patch.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/patch.tcl flow/patch_route.tcl flow/patch_report.tcl flow/patch_procs.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
+	$(call key,flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl flow/patch_report.tcl flow/patch_procs.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/eco.key)
 
 $(FLOW)/patch.odb: $(FLOW)/patch.key
 	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log
 	@grep -E '^patch' $(FLOW)/patch.log | grep -v '^patch: buffered' | tail -40
 
-$(FLOW)/final.key: FORCE | $(FLOW)/eco.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/eco.key)
+$(FLOW)/final.key: FORCE | $(FLOW)/patch.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log

@@ -12,15 +12,18 @@ set_thread_count $threads
 # routes break the antenna rules on other nets than the old ones, with slew,
 # capacitance and setup misses of their own (166 antenna nets and -0.522 ns
 # in run route_twelfth_pass). This stage mends them on those routes: antenna
-# diodes beside the gates that the check names, and slew, capacitance, setup
-# and hold repair on the routes' own extracted parasitics; only new and
+# diodes beside the gates that the check names, buffers at pins that diodes
+# cannot mend and after drivers over the slew or capacitance limit, and
+# stronger clock buffers where the tree's slew nears its limit; only new and
 # changed cells move. Then the nets that these edits touched are routed
 # again in a session of its own (flow/patch_route.tcl), where the router
-# keeps the other nets' wires but may move them.
+# keeps the other nets' wires but may move them, except for the held ones.
 #
-# The stage is not in the chain (make patch; final reads the ECO's
-# database): in every form of its routing session tried, the router left
-# markers against held nets or cut clock nets (runs/patch_def_trials.rst).
+# final reads this stage's database. Its routing session holds the long
+# trunk nets and gives the routes to the edit session's database from a DEF
+# (flow/patch_route.tcl, flow/patch_splice.tcl); the forms tried before, which
+# left router markers against held nets or cut clock nets, are in
+# runs/patch_def_trials.rst.
 #
 # Two earlier forms of the stage ran the router on the routed database
 # itself. With the trunks' rule off it took the antenna nets from 175 to 39
@@ -31,10 +34,14 @@ set_thread_count $threads
 #
 # PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
 # by default); PATCH_THREADS sets the router's threads (14 by default);
-# PATCH_REPAIR=0 leaves out the timing and electrical repair.
+# PATCH_REPAIR=1 adds repair_design and setup and hold repair_timing on the
+# ECO's extracted routes. That repair is off by default: its estimate was
+# -0.491 ns, but on the new routes of its 484 touched nets setup came out at
+# -0.640 ns at sign-off, against -0.527 ns on the stage's own extraction
+# without it (262 touched nets; runs/patch_def_trials.rst).
 set patch_in [expr {[info exists ::env(PATCH_IN)] ? $::env(PATCH_IN) : "eco"}]
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
-set repair [expr {[info exists ::env(PATCH_REPAIR)] ? $::env(PATCH_REPAIR) : 1}]
+set repair [expr {[info exists ::env(PATCH_REPAIR)] ? $::env(PATCH_REPAIR) : 0}]
 
 read_corner_views
 read_db $flow_dir/$patch_in.odb
@@ -156,10 +163,44 @@ unlock_cells $locked
 puts "patch: [remove_stray_diodes] diodes across a fence edge or in a fence of other nets taken out"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
+# The touched nets' old wires, which the global routing below takes away,
+# give guides along them (guides_along_old_wire), kept here for the nets
+# whose new guides turn out detoured; each net's own guides are put back.
+set old_guides {}
+foreach name [touched_nets $snapshot] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set kept [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
+  set wire [wire_length $net]
+  set bridged [guides_along_old_wire $net]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]]
+  }
+  dict set old_guides $name [list $wire $bridged $boxes]
+  $net clearGuides
+  foreach guide $kept {
+    lassign $guide layer via_layer box
+    odb::dbGuide_create $net $layer $via_layer $box 0
+  }
+}
 global_route -end_incremental -allow_congestion
 # the routing session reads the guides, the touched nets' new ones and the
 # others' from the ECO stage, since a DEF carries none
 write_guides $flow_dir/${patch}_guides.txt
+# Touched nets whose new guides are detoured, more than twice as long as
+# their old wires and over 100 um longer, get the guides along those wires
+# in the file (see above).
+set along [detoured_nets $flow_dir/${patch}_guides.txt $old_guides 2 100]
+foreach name $along {
+  lassign [dict get $old_guides $name] wire bridged
+  puts [format "patch: guides along the old wire of %s (%.0f um of wire, %d pins bridged)" $name $wire $bridged]
+}
+rewrite_guides $flow_dir/${patch}_guides.txt [dict filter $old_guides script {name value} {expr {$name in $along}}]
+puts "patch: [llength $along] touched nets get guides along their old wires"
 
 # the touched nets lose their wires and are routed again in the next session
 set touched [touched_nets $snapshot]

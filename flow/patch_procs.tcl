@@ -688,3 +688,211 @@ proc box_guides {net} {
   }
   return $count
 }
+
+# Guides over the box of a net's pins, one routing cell wider on each side,
+# on li1 to met4, for a net without a wire. Returns the number of guides.
+proc pin_box_guides {net} {
+  set tech [ord::get_db_tech]
+  set box [$net getTermBBox]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set margin [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set die [[ord::get_db_block] getDieArea]
+  set x0 [expr {max([$die xMin], [$box xMin] - $margin)}]
+  set y0 [expr {max([$die yMin], [$box yMin] - $margin)}]
+  set x1 [expr {min([$die xMax], [$box xMax] + $margin)}]
+  set y1 [expr {min([$die yMax], [$box yMax] + $margin)}]
+  $net clearGuides
+  set count 0
+  foreach layer {li1 met1 met2 met3 met4} {
+    set tech_layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    incr count
+  }
+  return $count
+}
+
+# Length of a net's guides in um (the longer side of each guide on met1 to
+# met4, summed).
+proc guide_length {net} {
+  set total 0
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer in {met1 met2 met3 met4}} {
+      set box [$guide getBox]
+      incr total [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  return [um $total]
+}
+
+# Guides along a touched net's old wire
+# The edit session's global routing runs with congestion allowed, and gave
+# some touched nets guides many times as long as their old wires, mostly on
+# met1 and met2: 8,700 um of guides for net19617, whose wire on the ECO's
+# routes was 898 um, and the router followed them (7,425 um of wire, 11.87
+# ns of slew at an SRAM input, runs/patch_def_trials.rst). Such a net, while
+# it still has its old wire, gets guides along that wire (guides_from_wire)
+# and, for each pin whose routing cell the wire does not reach, such as a
+# new diode's, an L of met1 and met2 guides from the pin's cell to the
+# nearest cell of the wire, with guides on li1 to met4 in that cell and at
+# the corner, so that the guides stay connected. Returns the number of
+# bridged pins.
+proc wire_cells {net} {
+  global gcell_grid
+  lassign $gcell_grid x_origin y_origin x_pitch y_pitch
+  set cells {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set i0 [expr {int(floor(double([$shape xMin] - $x_origin) / $x_pitch))}]
+      set j0 [expr {int(floor(double([$shape yMin] - $y_origin) / $y_pitch))}]
+      set i1 [expr {max($i0, int(ceil(double([$shape xMax] - $x_origin) / $x_pitch)) - 1)}]
+      set j1 [expr {max($j0, int(ceil(double([$shape yMax] - $y_origin) / $y_pitch)) - 1)}]
+      for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+          dict set cells [list $i $j] 1
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+proc wire_length {net} {
+  set total 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        incr total [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [um $total]
+}
+
+proc guides_along_old_wire {net} {
+  global gcell_grid
+  set tech [ord::get_db_tech]
+  guides_from_wire $net
+  lassign $gcell_grid x_origin y_origin x_pitch y_pitch
+  set cells [wire_cells $net]
+  set bridged 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pi [expr {int(floor(double(([$box xMin] + [$box xMax]) / 2 - $x_origin) / $x_pitch))}]
+    set pj [expr {int(floor(double(([$box yMin] + [$box yMax]) / 2 - $y_origin) / $y_pitch))}]
+    set best {}
+    set distance -1
+    foreach cell $cells {
+      lassign $cell i j
+      set d [expr {abs($i - $pi) + abs($j - $pj)}]
+      if {$distance < 0 || $d < $distance} {
+        set distance $d
+        set best $cell
+      }
+    }
+    # even a pin in or beside a cell of the wire is bridged: the wire's
+    # guides there may lie on met3 or met4 only, which do not connect to a
+    # pin's li1 and met1 guides
+    lassign $best ti tj
+    set cell_box [list [expr {$x_origin + $x_pitch * min($pi, $ti)}] [expr {$y_origin + $y_pitch * $pj}] \
+      [expr {$x_origin + $x_pitch * (max($pi, $ti) + 1)}] [expr {$y_origin + $y_pitch * ($pj + 1)}]]
+    odb::dbGuide_create $net [$tech findLayer met1] [$tech findLayer met1] [odb::new_Rect {*}$cell_box] 0
+    set cell_box [list [expr {$x_origin + $x_pitch * $ti}] [expr {$y_origin + $y_pitch * min($pj, $tj)}] \
+      [expr {$x_origin + $x_pitch * ($ti + 1)}] [expr {$y_origin + $y_pitch * (max($pj, $tj) + 1)}]]
+    odb::dbGuide_create $net [$tech findLayer met2] [$tech findLayer met2] [odb::new_Rect {*}$cell_box] 0
+    foreach corner [list [list $ti $pj] [list $ti $tj]] {
+      lassign $corner i j
+      set cell_box [list [expr {$x_origin + $x_pitch * $i}] [expr {$y_origin + $y_pitch * $j}] \
+        [expr {$x_origin + $x_pitch * ($i + 1)}] [expr {$y_origin + $y_pitch * ($j + 1)}]]
+      foreach layer {li1 met1 met2 met3 met4} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] [odb::new_Rect {*}$cell_box] 0
+      }
+    }
+    incr bridged
+  }
+  return $bridged
+}
+
+# Nets of a guide file (write_guides) whose guides on met1 to met4 are
+# longer than ratio times their old wire and more than margin um longer;
+# old is a dict from a net's name to a list that starts with its old wire's
+# length in um. Returns their names.
+proc detoured_nets {path old ratio margin} {
+  set lengths {}
+  set file [open $path]
+  set name ""
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "(" || $line eq ""} {
+      continue
+    } elseif {$line eq ")"} {
+      set name ""
+    } elseif {[regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+      if {$name ne "" && $layer in {met1 met2 met3 met4}} {
+        dict incr lengths $name [expr {max($x1 - $x0, $y1 - $y0)}]
+      }
+    } elseif {[dict exists $old $line]} {
+      set name $line
+      dict incr lengths $name 0
+    } else {
+      set name ""
+    }
+  }
+  close $file
+  set detoured {}
+  dict for {name length} $lengths {
+    set guides [um $length]
+    set wire [lindex [dict get $old $name] 0]
+    if {$guides > $ratio * $wire && $guides > $wire + $margin} {
+      lappend detoured $name
+    }
+  }
+  return $detoured
+}
+
+# Writes the guides of a dict from net name to {wire bridged boxes}, each box
+# {x0 y0 x1 y1 layer}, in place of those nets' guides in a guide file.
+proc rewrite_guides {path nets} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set out [open $path.new w]
+  set skip 0
+  foreach line [split $text \n] {
+    set trimmed [string trim $line]
+    if {!$skip && [dict exists $nets $trimmed]} {
+      set skip 1
+      continue
+    }
+    if {$skip} {
+      if {$trimmed eq ")"} {
+        set skip 0
+      }
+      continue
+    }
+    if {$line ne ""} {
+      puts $out $line
+    }
+  }
+  dict for {name value} $nets {
+    puts $out $name
+    puts $out "("
+    foreach box [lindex $value 2] {
+      puts $out [join $box " "]
+    }
+    puts $out ")"
+  }
+  close $out
+  file rename -force $path.new $path
+}

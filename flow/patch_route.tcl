@@ -17,13 +17,35 @@ set_thread_count $threads
 set patch [expr {[info exists ::env(PATCH_OUT)] ? $::env(PATCH_OUT) : "patch"}]
 set route_threads [expr {[info exists ::env(PATCH_THREADS)] ? $::env(PATCH_THREADS) : 14}]
 
+# The form of the stage, each part open to change from the environment
+# (runs/patch_def_trials.rst gives what each form did). By default the
+# session reads the edit session's DEF and gives its routes to the edit
+# session's database (flow/patch_splice.tcl); holds the trunk nets whose
+# pins span 30 um or more, but for the nets of the router's markers when
+# they were held; and reads the edit session's guides.
+proc patch_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set from_def [patch_setting PATCH_FROM_DEF 1]
+set hold_trunk_um [patch_setting PATCH_HOLD_TRUNK_UM 30]
+set hold_free [patch_setting PATCH_HOLD_FREE {clknet_leaf_97_net82 clknet_leaf_160_net82
+  clknet_leaf_19_net81 clknet_3_3_0_net82_regs clknet_leaf_37_net82 clkbal_963_net
+  clknet_4_14__leaf_net82 clknet_leaf_117_net82 clknet_4_10__leaf_net82}]
+set fresh_guides [patch_setting PATCH_FRESH_GUIDES 0]
+
 read_corner_views
 # PATCH_FROM_DEF=1 reads the edit session's DEF in place of its database.
-# A database read from a DEF is flat, without the 62 module instances of the
-# edit session's, and the timer then found none of its instances in the
-# extracted parasitics (STA-1648), so the database is read by default; the
-# router crash on a held database of run patch_held_trial did not recur.
-if {[info exists ::env(PATCH_FROM_DEF)]} {
+# Read from the database, the router crashed writing its pin access points
+# back with 456 nets held (signal 11 in dbITerm::setAccessPoint, as in run
+# patch_held_trial); read from the DEF, it did not. A database read from a
+# DEF is flat, without the 62 module instances of the edit session's, and
+# the timer then found none of its instances in the extracted parasitics
+# (STA-1648), so its routes are spliced into the edit session's database at
+# the end.
+if {$from_def} {
   read_def $flow_dir/${patch}_edit.def
 } else {
   read_db $flow_dir/${patch}_edit.odb
@@ -73,6 +95,39 @@ if {$hold_mode eq "none"} {
   # flow/route_opens.py), with guides from the edit session and with guides
   # along their own wires alike; they are held.
   set opened {clk_core clknet_1_1_0_net82_regs clknet_2_2_0_net82 clknet_3_6_0_net82_regs clknet_5_0_0_net82_regs clknet_leaf_46_net81}
+  # With only those held, 16 long trunk nets came out cut (partial
+  # parasitics), 15 of them with 100 to 950 um of wire and one with 60
+  # (runs/patch_def_trials.rst). PATCH_HOLD_TRUNK_UM holds, too, every
+  # untouched net with the trunks' rule whose pins span at least that many
+  # um (width and height of their box).
+  if {$hold_trunk_um ne ""} {
+    set least [expr {$hold_trunk_um * [$block getDbUnitsPerMicron]}]
+    # PATCH_HOLD_FREE names nets that stay free all the same: held, they
+    # stood in the router's markers of an earlier try (11 met1 spacing
+    # markers against the leaf or trunk nets named)
+    set free {}
+    foreach name $hold_free {
+      dict set free $name 1
+    }
+    set long 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[dict exists $touched $name] || [lsearch -exact $opened $name] >= 0
+          || [dict exists $free $name]} {
+        continue
+      }
+      if {![dict exists $rules $name] && [$net getNonDefaultRule] eq "NULL"} {
+        continue
+      }
+      # the pins' span, since the binding gives a wire's length as a pointer
+      set span [$net getTermBBox]
+      if {[$net getWire] ne "NULL" && [$span dx] + [$span dy] >= $least} {
+        lappend opened $name
+        incr long
+      }
+    }
+    puts "patch: $long trunk nets whose pins span at least $hold_trunk_um um held"
+  }
   set hold_only $keep
   foreach name $opened {
     set net [$block findNet $name]
@@ -268,8 +323,45 @@ if {[info exists ::env(PATCH_WIRE_GUIDES)]} {
     }
   }
   puts "patch: $along guides along the other nets' wires"
+} elseif {$fresh_guides} {
+  # PATCH_FRESH_GUIDES=1: a global routing of the whole design in this
+  # session gives the touched nets their guides, and the other nets get the
+  # edit session's guides back
+  global_route -allow_congestion -verbose
+  set others {}
+  dict for {name value} $guided {
+    if {![dict exists $touched $name]} {
+      dict set others $name 1
+    }
+  }
+  puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $others] guides of untouched nets read"
 } else {
   puts "patch: [read_touched_guides $flow_dir/${patch}_guides.txt $guided] guides read"
+}
+# Detours: the edit session's global routing, which runs with congestion
+# allowed, gave some touched nets guides many times their pins' span, mostly
+# on met1 and met2 (4,181 um of met1 and 3,747 um of met2 guides for net19617,
+# whose pins span 1,676 um), and the router followed them (7,425 um of wire,
+# 898 um on the ECO's routes; 11.87 ns of slew at an SRAM input).
+# PATCH_DETOUR_GUIDES=R gives each touched net whose guides are longer than
+# R times its pins' span, and over 100 um longer, guides over the box of its
+# pins (pin_box_guides), in which the router finds its own way.
+if {[info exists ::env(PATCH_DETOUR_GUIDES)]} {
+  set boxed {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set span [$net getTermBBox]
+    set reach [um [expr {[$span dx] + [$span dy]}]]
+    set length [guide_length $net]
+    if {$length > $::env(PATCH_DETOUR_GUIDES) * $reach && $length > $reach + 100} {
+      pin_box_guides $net
+      lappend boxed [format "%s (%.0f um of guides, %.0f um span)" $name $length $reach]
+    }
+  }
+  puts "patch: [llength $boxed] touched nets with detoured guides get guides over their pins' box: [join $boxed {, }]"
 }
 # PATCH_CLOCK_GUIDES=box gives each free clock net that keeps its wire
 # guides over its whole box (box_guides), in place of the edit session's
@@ -398,7 +490,22 @@ foreach net [$block getNets] {
   }
 }
 puts "patch: $empty nets without pins removed"
-write_db $flow_dir/${patch}_routed.odb
+if {$from_def} {
+  # this database is flat: its routes go to the edit session's database
+  # (flow/patch_splice.tcl)
+  write_def $flow_dir/${patch}_routed.def
+  set ::env(PATCH_OUT) $patch
+  exec openroad -no_init -exit flow/patch_splice.tcl > $flow_dir/${patch}_splice.log 2>@1
+  set file [open $flow_dir/${patch}_splice.log]
+  foreach line [split [read $file] \n] {
+    if {[string match patch* $line]} {
+      puts $line
+    }
+  }
+  close $file
+} else {
+  write_db $flow_dir/${patch}_routed.odb
+}
 
 catch {exec openroad -python -exit flow/route_opens.py $flow_dir/${patch}_routed.odb 2>@1} report
 foreach line [split $report \n] {

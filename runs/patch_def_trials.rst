@@ -155,6 +155,51 @@ try:
      - 173 markers after iteration 12; then the router crashed writing its
        pin access points back (signal 11 in dbITerm::setAccessPoint), as
        in run ``patch_held_trial``
+   * - the routes of the DEF form with 6 clock nets held, spliced into the
+       edit session's database (``flow/patch_splice.tcl``: the DEF's NETS
+       read in the reader's floorplan mode, which replaces each named net's
+       wiring and keeps the 62 module instances)
+     - 6 clock nets
+     - the timer loaded the extraction: 16 drivers without whole
+       parasitics, the same as in the form read from the database, so the
+       cut clock nets are real; on ``clknet_3_6_0_net82`` the met3 link from
+       the driver's pin at (859.51, 925.82) um to the east branch at
+       873.77 um was gone, leaving ``clkbuf_4_13__f_net82`` unconnected.
+       ``flow/route_opens.py``, which compares a net's wire length with its
+       pins' span, does not see such a cut. -0.627 ns setup, 121 slew and
+       0 capacitance violations
+   * - read from the database, 450 more trunk nets held: every untouched
+       net with the trunks' rule whose pins span 30 um or more
+       (``PATCH_HOLD_TRUNK_UM``), since 15 of the 16 cut nets had 160 to
+       950 um of wire
+     - 456 nets
+     - 11 markers after iteration 12 (met1 spacing between a signal net and
+       a held leaf or trunk net); then the router crashed writing its pin
+       access points back (signal 11 in dbITerm::setAccessPoint)
+   * - read from the DEF, the 8 held nets of those markers left free
+       (``PATCH_HOLD_FREE``), the routes spliced into the edit session's
+       database
+     - 448 nets
+     - 0 markers after iteration 8, 17 antenna nets, no driver without whole
+       parasitics; -0.624 ns setup, +0.098 ns hold at ff, 121 slew and 0
+       capacitance violations. The slew misses sit on a few touched nets
+       that the edit session's global routing, run with congestion allowed,
+       detoured: net19617 has 8,756 um of guides, mostly met1 and met2, and
+       7,425 um of wire (898 um on the ECO's routes), with 11.87 ns of slew
+       at ``u_tag_w0.u_macro/din0[24]``; net16645 6,270 um (1,080 before)
+   * - the same, and the 65 touched nets whose guides were over twice their
+       pins' span given guides over their pins' box
+     - 448 nets
+     - 6,758 markers after iteration 0, 517 after 12 (398 shorts, 90
+       spacing, VDD and VSS among the nets); stopped
+   * - the same, and the touched nets' guides from a global routing in the
+       routing session (``PATCH_FRESH_GUIDES``; it routed only the 559 nets
+       without wires, with the held nets' wires as obstructions)
+     - 448 nets
+     - 0 markers, no driver without whole parasitics, 22 antenna nets, but
+       -2.517 ns setup, 137 slew and 3 capacitance violations: the detours
+       moved to other nets (net16497 198 um on the ECO's routes, 2,273 um
+       here); dropped
 
 The edit session took 11 minutes, each routing session 8 to 25 minutes at
 14 threads.
