@@ -385,3 +385,25 @@ routes after global routing. Hold is the worst of both corners.
      - 67 to 689 router markers with the other nets held; 0 with them free, but 5 to 16 clock nets cut
      - 239 diodes, 34 buf_8 at pins, 26 buf_8 after drivers, 3 clock buffers resized with a clkbuf_1 ahead; 19 to 24 antenna nets
      - patch_def_trials.rst
+   * - ``patch_def_trials``, second set
+     - patch stage of 2f61a47 to 2984cf5 on the ECO database of a463a4f; routing sessions by hand, the last two forms by ``make signoff``
+     - patch stage (own extraction); the form with the edit session's repair also signed off
+     - -0.624 to -2.517 (own extraction); -0.640 (sign-off, with the repair); -0.527 without it
+     - +0.549 to +0.553 (own extraction)
+     - -12.67 (sign-off, with the repair)
+     - +0.093 to +0.098 (fast)
+     - not reported
+     - 0 markers with 448 nets held from a DEF; 11 and a router crash from the database; 517 with box guides
+     - 14 to 22 antenna nets, 4 to 137 slew misses, no cut net once the long trunks were held
+     - patch_def_trials.rst
+   * - ``route_sixteenth_pass``
+     - 644a77c RTL (frozen), flow of 2984cf5; the ECO stage of a463a4f, then the patch stage in the chain
+     - GDS and full sign-off run
+     - -0.522 (ECO), -0.527 (patch, own extraction), -0.527 (sign-off)
+     - +1.400 (sign-off)
+     - -11.43 (sign-off, 45 endpoints)
+     - +0.093 (fast, sign-off)
+     - not reported
+     - 0 router violations; sign-off routing, DRC, LVS and parasitics clean
+     - 14 antenna nets, 4 slew and 1 capacitance pins at ss, clock-tree slew 7 pins at 0.502 ns, 829,135 um2 of cells
+     - route_sixteenth_pass.rst

@@ -1,6 +1,6 @@
 patch_def_trials
 ================
-The patch stage of commits 6a47ef9 to 5c40691 and its variants, on the
+The patch stage of commits 6a47ef9 to 2984cf5 and its variants, on the
 ECO database of the chain. The first three tries of the table below ran in
 a second checkout on the ECO database of run ``route_twelfth_pass``, at 7
 router threads; the others in the main build, on the ECO stage that ``make
@@ -200,36 +200,64 @@ try:
        -2.517 ns setup, 137 slew and 3 capacitance violations: the detours
        moved to other nets (net16497 198 um on the ECO's routes, 2,273 um
        here); dropped
+   * - the edit session's guides, but for the 20 touched nets whose new
+       guides were over twice their old wires' length (and 100 um longer),
+       which get guides along their old wires with an L of met1 and met2
+       guides to each pin off them (``guides_along_old_wire``); by ``make
+       signoff`` at commit 2984cf5 before its repair default changed, the
+       sign-off command run on it
+     - 448 nets
+     - 0 markers after iteration 12, 15 antenna nets, no driver without
+       whole parasitics, 4 slew and 0 capacitance violations on the stage's
+       extraction, but -0.640 ns setup (-0.491 ns on the repair's
+       estimate). Sign-off: ``SIGNOFF OPEN``, 26 checks passed, routing,
+       DRC and LVS clean; -0.640 ns at ss (37 of 27,865 endpoints, 12.67 ns
+       in all), 15 antenna nets, 4 slew pins (worst 1.25 ns), 1 capacitance
+       pin (27.91 fF against 27.56); the make run was stopped before the
+       own checks. The worst path leaves the ECO's through cells that the
+       edit session's setup repair had changed on the old routes' parasitics
+   * - the same without the edit session's repair (``PATCH_REPAIR=0``, 262
+       touched nets, 18 of them with guides along their old wires), first
+       at 6 router threads outside make, then by ``make signoff`` at 14
+       (run ``route_sixteenth_pass``)
+     - 448 nets
+     - the same figures both times on the stage's extraction: 0 markers, 14
+       antenna nets, no driver without whole parasitics, -0.527 ns setup,
+       4 slew and 0 capacitance violations; the chain's form since commit
+       2984cf5 (runs/route_sixteenth_pass.rst)
 
 The edit session took 11 minutes, each routing session 8 to 25 minutes at
-14 threads.
+14 threads. The trials of the second set (from the splice on) ran in the
+main build on the edit session's files of commit 5c40691's form, each
+routing session by hand with its own output name; the last two ran the
+whole stage.
 
 Result
 ------
-No form of the routing session gave routes that keep every net whole and
-pass the router: with the other nets held it ends with markers that it
-cannot mend (67 to 689, from the pins of the rerouted nets against held
-wires), freeing those nets needs another router run in the same session,
-which the router refuses (DRT-0218, DRT-0053), and with the clock nets free
-and their rule off it cuts clock nets (5 to 16), as the first patch stage
-did. What the runs show is that the edits themselves hold: on the routes
-of the four forms that passed the router the antenna nets were 19 to 24
-(166 before), and in the form read from the database with 6 clock nets
-held, the only one of them whose extraction loaded, no capacitance
-violation was left (7 before); its setup (-0.633 ns) and slew (118
-violations) were worse, with clock nets cut. The stage stays
-outside the chain
-(``make patch``, default: the form read from the database with 6 clock
-nets held), and the chain is again that
-of run ``route_twelfth_pass``, whose figures the README keeps. Freeing
-the held nets of the markers in a new session each time was begun but
-needs sessions read from a DEF, since on the database the router crashed
-with every other net held, and a DEF gives a flat database. Guides over a
-free clock net's whole box did not keep the clock nets whole either, and
-with the trunks' rule kept on the router left 65 nets open. Not tried:
-holding the clock nets with their met1 parts left free.
+No form of the first set of trials gave routes that keep every net whole
+and pass the router: with the other nets held the router ends with
+markers that it cannot mend (67 to 689, from the pins of the rerouted nets
+against held wires), freeing those nets needs another router run in the
+same session, which the router refuses (DRT-0218, DRT-0053), and with the
+clock nets free and their rule off it cuts clock nets (5 to 16), as the
+first patch stage did.
 
-The picture is of the last form's routed database (its DEF, written
-afterwards in a session outside make).
+The second set found the cause of the cut nets: the router, free to move a
+long trunk net's wire, rerouted a piece of it and left a branch unjoined.
+Holding every untouched trunk net whose pins span 30 um or more, but for
+the 8 that stood in the markers of the first such try, gave routes with no
+marker and no cut net, from a session read from the DEF (read from the
+database the router crashed), and the splice gives them to the
+hierarchical edit database, whose extraction the timer loads. Touched nets
+whose guides the edit session's global routing had detoured route along
+their old wires. Without the edit session's timing repair, whose estimate
+did not hold on the new routes, the stage keeps setup where the ECO left
+it. Since commit 2984cf5 the stage is in the chain (final reads its
+database), with that form as its default; run ``route_sixteenth_pass`` ran the
+sign-off command on it.
+
+The picture is of the routed database of the first set's last form (its
+DEF, written afterwards in a session outside make); run
+``route_sixteenth_pass`` has the picture of the form now in the chain.
 
 .. image:: patch_def_trials.png

@@ -10,10 +10,10 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 644a77c
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The picture is the routed design
-of run `route_twelfth_pass` (runs/), whose routes pass the sign-off command's
-router, DRC and LVS checks.
+of run `route_sixteenth_pass` (runs/), whose routes pass the sign-off command's
+router, DRC, LVS and parasitics checks.
 
-![routed design](runs/route_twelfth_pass.png)
+![routed design](runs/route_sixteenth_pass.png)
 
 ## Documents
 
@@ -51,17 +51,17 @@ placement with its timing reports, the floorplan and scan check
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean checkout with an
 empty HOME it passed in 31 minutes at commit 2ac52af on 7 cores beside a
-global placement, and in 43 minutes at commit b2e620a on 5 cores beside a
-detailed routing and a sign-off job; most of the time goes to global
-placement.
+global placement, in 43 minutes at commit b2e620a on 5 cores beside a
+detailed routing and a sign-off job, and in 27 minutes at commit 2984cf5
+beside a sign-off run; most of the time goes to global placement.
 
 | target | what it does |
 |---|---|
 | `make bench` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make place` | the flow through detailed placement (`make synth`, `floorplan`, `pdn`, `global` for the stages) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
-| `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire; `final` reads its database |
-| `make patch` | the patch on the ECO's routes: antenna diodes, buffers at pins that diodes cannot mend and after drivers over the slew or capacitance limit, the hang clock buffers over 0.47 ns made clkbuf_8 with a clkbuf_1 ahead, slew, setup and hold repair, then the touched nets routed again in a session of their own; not read by `final`, since every form of its routing tried left router markers or cut clock nets (runs/patch_def_trials.rst) |
+| `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire |
+| `make patch` | the patch on the ECO's routes: antenna diodes, buffers at pins that diodes cannot mend and after drivers over the slew or capacitance limit, the hang clock buffers over 0.47 ns made clkbuf_8 with a clkbuf_1 ahead; then the touched nets routed again in a session read from a DEF with the long trunk nets held, and the routes spliced into the edit database; `final` reads its database (runs/patch_def_trials.rst) |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -93,46 +93,29 @@ placement parasitics, by driver.
 
 ## State
 
-The layout and sign-off figures below come from run `route_twelfth_pass`: the
-flow of commit d3a77bc, whose ECO stage adds antenna diodes on the first
-detailed routes, repairs slew, setup and hold on their extracted parasitics,
-makes every and2_0 an and2_1, and routes the whole design again from no
-wire, then GDS, the sign-off command and the own checks, all by
-`make signoff` (runs/route_twelfth_pass.rst). The ECO script has changed
-since only in reading and writing other database names and in clearing
-dont_touch marks before its antenna repair (commits 1846f17 and 8946b69);
-a rebuild at the head runs it again. Run `route_thirteenth_pass` (flow of
-commit ee5c456) made two clock hang buffers clkbuf_8 in the ECO stage and
-added a patch stage after it that puts antenna diodes on the final routes;
-it ended with 18 clock nets open, so the chain at the head is again the one
-of run `route_twelfth_pass` and `make patch` stands outside it
-(runs/route_thirteenth_pass.rst). Run `route_fourteenth_pass` (commit
-18cf754 with runs/route_fourteenth_pass.patch: the ECO stage makes the
-clock buffers near the tree's slew limit stronger and puts a clkbuf_1
-ahead of each to keep its clock edge) reached -0.493 ns and 161 antenna
-nets at sign-off, but its router ended with 15 markers (sign-off routing,
-DRC and LVS fail) and 15 tree pins on the net of a clkbuf_16 stayed over
-0.5 ns, so it is not in the chain either (runs/route_fourteenth_pass.rst). Run
-`route_fifteenth_pass` repaired antennas once more on the ECO's new guides
-and ended with 169 antenna nets, 26 router markers and -0.553 ns on the
-stage's own extraction, so that repair is not kept either
-(runs/route_fifteenth_pass.rst). At commit a463a4f `make eco` made the
-ECO stage again and reproduced run `route_twelfth_pass` to the figure
-(166 antenna nets, 0 router markers, -0.522 ns on its own extraction). On
-that database, the patch stage of commits 6a47ef9 to 5c40691
-(runs/patch_def_trials.rst) left 19 to 24 antenna nets (166 before) in
-each form whose routes passed the router, and, read from the database
-with 6 clock nets held, no capacitance miss (7 before) on its own
-extraction, but none of its routing
-forms kept every net whole and passed the router:
-with the other nets held the router ended with 67 to 689 markers against
-them, and with the clock nets free it cut 5 to 16 of them, so the chain is
-still that of run `route_twelfth_pass`.
+The layout and sign-off figures below come from run `route_sixteenth_pass`:
+the flow of commit 2984cf5 by `make signoff`, whose ECO stage is the one that
+`make eco` made again at commit a463a4f with the figures of run
+`route_twelfth_pass` (antenna diodes on the first detailed routes, slew,
+setup and hold repair on their extracted parasitics, every and2_0 made an
+and2_1, and the whole design routed again from no wire), followed by the
+patch stage, now in the chain: antenna diodes and buffers on the ECO's final
+routes, buffers after drivers over the slew or capacitance limit, three
+clock hang buffers made stronger, and only the 262 touched nets routed
+again, with the long trunk nets held, in a session read from a DEF whose
+routes are spliced into the edit database; then GDS, the sign-off command
+and the own checks (runs/route_sixteenth_pass.rst). The patch stage's
+earlier forms cut clock nets or left router markers
+(runs/route_thirteenth_pass.rst, runs/patch_held_trial.rst,
+runs/patch_def_trials.rst), and its timing repair, which runs/patch_def_trials.rst
+also records, lost setup on the new routes (-0.640 ns at sign-off) and is
+off. Runs `route_fourteenth_pass` and `route_fifteenth_pass` changed the
+ECO stage and are not in the chain.
 The stages up to the first
 detailed routes are those of run `route_ninth_pass` (flow of commit b2e620a,
 the same keys). Bench, coverage and mutant figures come from the sign-off run
 of `route_eighth_pass` on the testbench of commit 2271715, and those checks
-passed again in run `route_twelfth_pass`. Placement figures come from run
+passed again in run `route_sixteenth_pass`. Placement figures come from run
 `route_fifth_pass` unless a row says otherwise.
 
 | target | specification | measured | run |
@@ -141,7 +124,7 @@ passed again in run `route_twelfth_pass`. Placement figures come from run
 | load latency, hit or buffer-served | at most 4 cycles | 4 cycles | bench `workload` |
 | coverage | 90% of lines and branches | 99.86% lines, 98.34% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
-| cells | about 36,000 | 49,829 synthesized at `MISS_DEPTH` 2 | synthesis, run `route_twelfth_pass`; runs/miss_depth.rst for the depth |
+| cells | about 36,000 | 49,829 synthesized at `MISS_DEPTH` 2 | synthesis, run `route_sixteenth_pass`; runs/miss_depth.rst for the depth |
 | die side S | about 2.62 mm | 2.7780 mm | floorplan |
 | utilization over the L | 46% | 46.05% at floorplan, 46.92% placed | floorplan, `check_floorplan` (run `route_fifth_pass`) |
 | setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -0.278 ns (2.1%), TNS -3.9 ns | placement, also in CI at 2271715 |
@@ -151,24 +134,26 @@ passed again in run `route_twelfth_pass`. Placement figures come from run
 | hold after the tree, fast | at least 0 | +0.041 ns clk_core, +0.052 ns clk_axi | clock-tree stage |
 | setup on the global routes, slow | at least 0 | -0.908 ns clk_core, +0.210 ns clk_axi, after two repair rounds on the routes (-1.587 ns and +0.420 ns on the first route) | global-route stage, run `route_ninth_pass` |
 | setup after the ECO, slow, own extraction | at least 0 | -1.146 ns before, -0.418 ns on the repair's estimate, -0.522 ns on the new routes | ECO stage |
+| setup after the patch, slow, own extraction | at least 0 | -0.527 ns; no driver without whole parasitics | patch stage, run `route_sixteenth_pass` |
 | global-route overflow | none | 51 gcell edges at 26.81% usage on the first route; the incremental rounds after it print no table | global-route stage |
-| detailed routing | no violation | 0 after iteration 12 of the ECO's routing (1 met1 short in the first routing) | ECO stage |
-| sign-off setup, slow, extracted | at least 0 | -0.522 ns clk_core (51 of 27,865 endpoints, 5 of them clock-gate enables, TNS -11.57 ns), +1.415 ns clk_axi, func; shift passes (+2.911 ns); no port budget fails | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.506 and +3.662 ns clk_core, +5.417 and +6.967 ns clk_axi in func | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: clk_core +0.346, +0.168 and +0.093 ns at ss, tt and ff; clk_axi +0.430, +0.192 and +0.097 ns | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 22 pins over 1 ns at ss (worst 1.409 ns; 840 in run `route_eighth_pass`), 7 over capacitance at ss and tt, 6 at ff (worst 80.21 fF against 27.56 fF) | sign-off `electrical` |
+| detailed routing | no violation | 0 after iteration 12 of the ECO's routing and of the patch stage's (1 met1 short in the first routing) | ECO and patch stages, run `route_sixteenth_pass` |
+| sign-off setup, slow, extracted | at least 0 | -0.527 ns clk_core (45 of 27,865 endpoints, TNS -11.43 ns; clock-gate enables -0.023 ns), +1.400 ns clk_axi, func; shift passes (+2.912 ns); no port budget fails | sign-off `slack`, run `route_sixteenth_pass` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.512 and +3.744 ns clk_core, +5.410 and +6.963 ns clk_axi in func | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: clk_core +0.348, +0.167 and +0.093 ns at ss, tt and ff; clk_axi +0.430, +0.192 and +0.097 ns | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 4 pins over 1 ns at ss (worst 1.25 ns at an SRAM input; 22 in run `route_twelfth_pass`, 840 in run `route_eighth_pass`), 1 over capacitance at ss (27.91 fF against 27.56 fF; 7 in run `route_twelfth_pass`), none at tt and ff | sign-off `electrical` |
 | clock slew at the typical corner | 150 ps | pass (1,531 pins over in run `route_eighth_pass`) | sign-off `clocks` |
 | port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass (0.154 ns) | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.525 ns slow, 0.203 ns fast; clk_axi 0.246 ns slow, 0.089 ns fast | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 14 clk_core pins over at ss (worst 0.523 ns, at `wire16130/A`), both modes; clk_axi passes (0.472 ns); fast passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 3,650 of the 3,665 trunk nets fail, 3,138 of them with no met3 or met4 wire; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 166 nets (first listed ratio 690.45 against 400 on met2; 302 in run `route_tenth_pass`) | sign-off `antenna` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.530 ns slow, 0.204 ns fast; clk_axi 0.247 ns slow, 0.089 ns fast | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 7 clk_core pins over at ss (worst 0.502 ns, at `clkbuf_leaf_56_net82/A`; 14 and 0.523 ns in run `route_twelfth_pass`), both modes; clk_axi passes (0.474 ns); fast passes | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 3,661 of the 3,668 trunk nets fail, 3,135 of them with no met3 or met4 wire, 105 segments narrower than the rule; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 14 nets (first listed ratio 405.43 against 400 on met1; 166 in run `route_twelfth_pass`) | sign-off `antenna` |
 | router check | no marker | pass | sign-off `routing` |
+| open nets | none | pass, every net's parasitics whole | sign-off `parasitics` |
 | DRC | no marker | pass, 0 markers; the command does not check density | sign-off `drc` |
 | LVS | clean | pass, SRAMs as black boxes | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 and the lower vias pass (met4 71%); via4 up to 201% on 16 VDD and 14 VSS segments near (2027, 300) um | `check_current_density` |
 | IR drop | 2% | pass, 0.32 mV with ideal supplies on the met5 pins | sign-off `ir` |
-| power | | 156.58 mW, workload at the typical corner | sign-off `power` |
+| power | | 156.63 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 x 2,765 on clk_core, 3 x 510 and 1 x 511 on clk_axi | placement |
@@ -189,21 +174,26 @@ Closed:
 - `make signoff` ran every check in both modes and the own scripts on runs
   `route_seventh_pass`, `route_eighth_pass`, `route_tenth_pass`,
   `route_twelfth_pass`, `route_thirteenth_pass` (with the patch stage in
-  the chain, since taken out) and `route_fourteenth_pass` (with the ECO
-  change of runs/route_fourteenth_pass.patch, not in the chain). In run `route_twelfth_pass` sign-off `lock`, `design`,
-  `size`, `structure`, `bench`, `equiv`, `crossings`, `coverage`, `grid`,
-  `parasitics`, `placement`, `power`, `corners`, `gatesim` (24 of 24), `ir`,
-  `macros`, `exceptions`, `clocks`, `constrained`, `sdc`, `mutants`, `rtl`
-  and `goals` pass. `routing`, `drc` and `lvs` failed there only on pending
-  rows that matched nothing any more (the met1 short and the npc.2 markers),
-  and those rows are removed: the routes of that run have no router marker,
-  no DRC marker and a clean LVS.
+  the chain, since taken out), `route_fourteenth_pass` (with the ECO
+  change of runs/route_fourteenth_pass.patch, not in the chain) and
+  `route_sixteenth_pass` (the patch stage in its present form). In run
+  `route_sixteenth_pass` sign-off `lock`, `design`, `size`, `structure`,
+  `bench`, `equiv`, `crossings`, `coverage`, `grid`, `parasitics`,
+  `placement`, `power`, `corners`, `gatesim` (24 of 24), `ir`, `macros`,
+  `exceptions`, `clocks`, `constrained`, `sdc`, `mutants`, `rtl`, `routing`,
+  `drc`, `lvs` and `goals` pass (26 checks): the routes have no router
+  marker, no DRC marker, no open net and a clean LVS.
 - Clock slew at the typical corner (sign-off `clocks`), since each clock gate
   copy drives at most 6 registers within 120 um (954 copies; run
-  `route_twelfth_pass`).
+  `route_sixteenth_pass`).
 - Hold at sign-off, in both modes at every corner (worst +0.093 ns, run
-  `route_twelfth_pass`), repaired on the global routes and again in the ECO
+  `route_sixteenth_pass`), repaired on the global routes and again in the ECO
   stage on the extracted routes.
+- Holding wires in a routing ECO: the patch stage routes only its touched
+  nets, in a session read from a DEF with the long trunk nets held as
+  special wires, and splices the routes into the hierarchical database
+  (`flow/patch_splice.tcl`); in run `route_sixteenth_pass` this left no
+  router marker and no cut net (runs/patch_def_trials.rst).
 - npc.2: the ECO stage makes every and2_0 an and2_1, since and2_0's nitride
   cut has a notch 0.16 um inside its left edge; no npc.2 marker is left.
 - Scan: eight chains stitched by location, balanced within each domain, none
@@ -212,19 +202,22 @@ Closed:
   `make signoff`.
 
 Open:
-- Not signed off. The sign-off run of `route_twelfth_pass` ends `SIGNOFF
-  FAIL` with 23 checks passed; failed: routing, drc, lvs (each only on a
-  stale pending row, removed since); open: antenna, slack, electrical. Every
-  miss of that run stands in signoff/pending with its figure.
-- Setup: -0.522 ns on clk_core at the slow corner on extracted parasitics
-  (51 endpoints, 5 of them clock-gate enables, TNS -11.57 ns), from
+- Not signed off. The sign-off run of `route_sixteenth_pass` ends `SIGNOFF
+  OPEN` with 26 checks passed; open: antenna, slack, electrical. Every miss
+  of that run stands in signoff/pending with its figure.
+- Setup: -0.527 ns on clk_core at the slow corner on extracted parasitics
+  (45 endpoints, TNS -11.43 ns; clock-gate enables -0.023 ns), from
   `u_core_check/u_miss_buffer.victim_state[1]` into
-  `u_core_check/u_sequencer.victim_tag[17]`; clk_axi passes with +1.415 ns
-  and no port budget fails. The ECO stage's repair reached -0.418 ns on its
-  estimate. (The -0.519 ns "at ports" that this file gave for run
+  `u_core_check/u_sequencer.victim_tag[17]`, as in run `route_twelfth_pass`
+  (-0.522 ns); clk_axi passes with +1.400 ns and no port budget fails. The
+  ECO stage's repair reached -0.418 ns on its estimate; the patch stage's
+  own repair reached -0.491 ns on its estimate but -0.640 ns at sign-off on
+  its new routes, so it is off (runs/patch_def_trials.rst). (The -0.519 ns
+  "at ports" that this file gave for run
   `route_tenth_pass` were clock-gate enables on clk_core.) On the worst path the
   clock reaches the capture register 0.77 ns before the launch register
-  (sign-off path report, derates in); useful skew by swapping the
+  (sign-off path report of run `route_twelfth_pass`, derates in); useful
+  skew by swapping the
   clkdlybuf4 delay cells that feed the leaf buffers of such registers,
   tried in a timing session on the ECO database of run
   `route_twelfth_pass`, took TNS to -9.21 ns but the worst slack only to
@@ -241,7 +234,14 @@ Open:
   estimate but -0.635 ns on its new routes, with 124 antenna nets, 51 slew
   misses and 42 router violations, so it is not in the chain
   (runs/eco_second_round.rst, own extraction only).
-- Clock-tree slew: the 14 pins over 0.5 ns lie behind the clkbuf_4
+- Clock-tree slew: 7 clk_core pins at up to 0.502 ns at ss in run
+  `route_sixteenth_pass`, all loads of the clkbuf_16
+  `clkbuf_4_11__f_net82` on `clknet_4_11__leaf_net82` (952 um of wire,
+  held as it was routed). The patch stage made the hang buffers
+  `clkhang_8`, `clkhang_11` and `clkhang_13` clkbuf_8 with a clkbuf_1
+  ahead of each, which cleared the 14 pins of run `route_twelfth_pass`
+  (0.523 ns), and clock skew stayed within the limit (0.530 ns). Before:
+  the 14 pins over 0.5 ns lay behind the clkbuf_4
   hang buffers `clkhang_8` and `clkhang_11`. Made clkbuf_8 in the ECO stage
   of run `route_thirteenth_pass`, they cleared those pins, but 16 others
   went over (worst 0.508 ns at `clkbuf_leaf_56_net82/A`, on the ECO's own
@@ -257,38 +257,34 @@ Open:
   those branches by up to 0.4 ns in a timing session, so a copy would need
   the same clkbuf_1 ahead. The tree stage itself builds these nets near
   the limit.
-- Slew and capacitance: 22 pins over 1 ns at the slow corner (worst
-  1.409 ns); 7 pins over capacitance at ss and tt, 6 at ff, on read-data
-  outputs of the way-1 macros (worst 80.21 fF against 27.56 fF). In run
-  `route_tenth_pass` the worst of those nets had 420.52 um of wire from the
-  macro's top edge to a buffer 77 um away in x and 29 um in y; why the
+- Slew and capacitance: 4 pins over 1 ns at the slow corner (worst 1.25 ns
+  at `u_data_w1_even.u_macro/din0[22]`, all SRAM inputs) and 1 pin over
+  capacitance at ss (27.91 fF against 27.56 fF at
+  `u_check_w1.u_macro/dout1[7]`) in run `route_sixteenth_pass`, after the
+  patch stage's buffers after 26 drivers (22 and 7 pins in run
+  `route_twelfth_pass`, worst 1.409 ns and 80.21 fF). In run
+  `route_tenth_pass` the worst capacitance net had 420.52 um of wire from
+  the macro's top edge to a buffer 77 um away in x and 29 um in y; why the
   router takes that detour was not traced.
-- Fences: 107 cells in core_checker and 261 in axi_checker are not checker
+- Fences: 110 cells in core_checker and 268 in axi_checker are not checker
   cells (`check_floorplan_final.fences`); in run `route_eighth_pass` all such
   cells were antenna diodes, and these were not traced.
-- Antennas: 166 nets after routing (302 in run `route_tenth_pass`). The ECO
-  stage adds diodes for the violations of the first detailed routes and then
-  routes the design again, which moves the violations; no repair in the
-  chain runs on the final routes. The patch stage (`make patch`, outside the
-  chain) adds diodes on the final routes and routes only their nets again:
-  in run `route_thirteenth_pass` it took 175 antenna nets to 39, but its
-  router also cut 18 clock nets (sign-off routing, LVS and parasitics
-  failed) and laid parts of 512 trunk nets at the default width. Holding
-  the clock nets as special wires while it runs (run `patch_held_trial`)
-  left 178 router markers against the held wires, which the router cannot
-  move, and the router crashed writing its results back; a session read
-  from a DEF was tried in runs/patch_def_trials.rst, with the same
-  outcome in other forms (markers against held nets; clock nets cut when
-  free; a database read from a DEF is flat, and its extraction did not
-  load into the timer). Of the 166 nets, 125 had been under the limit
-  on the routes before the ECO (0.1 to 0.7 of it), and a repair on the
-  ECO's new guides before its routing (run `route_fifteenth_pass`, 1,113
-  more diodes) still ended with 169 nets. 22 of the 34 pin and layer
-  pairs that diodes cannot mend are SRAM inputs with side-area ratios up to
-  26,872 against at most 11,600 with any diode; a buf_8 next to each such
-  pin, in the patch stage, cleared them on the routes that passed the
-  router (runs/patch_def_trials.rst).
-- Clock trees: tree slew over 0.5 ns at ss on 14 clk_core pins (worst 0.523 ns at `wire16130/A`, behind the clkbuf_4 `clkhang_8`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,650 of 3,665 fail), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all: the pins of 947 of those lie within 7 um of each other and of 1,930 more within 14 um, one or two of the router's 6.9 um cells, where it reaches them on met1 and met2 (counted by pin span on the final database of run `route_twelfth_pass`, in a session outside make). Every trunk has the clock_trunk rule.
+- Antennas: 14 nets after routing in run `route_sixteenth_pass` (166 on the
+  ECO's routes, 302 in run `route_tenth_pass`). The ECO stage adds diodes
+  for the violations of the first detailed routes and then routes the
+  design again, which moves the violations; the patch stage then adds 239
+  diodes and 34 buf_8 at pins that diodes cannot mend (22 of them SRAM
+  inputs with side-area ratios up to 26,872 against at most 11,600 with
+  any diode) on the final routes and routes only the touched nets again,
+  and the 14 nets break the rules on those new routes. A second repair
+  round would need a second router run, which the router refuses in the
+  same session, so it would need a session of its own; it is not in the
+  flow. Earlier forms of the patch stage cut clock nets or left router
+  markers (runs/route_thirteenth_pass.rst, runs/patch_held_trial.rst,
+  runs/patch_def_trials.rst); a repair on the ECO's new guides before its
+  routing (run `route_fifteenth_pass`, 1,113 more diodes) still ended
+  with 169 nets.
+- Clock trees: tree slew over 0.5 ns at ss on 7 clk_core pins (worst 0.502 ns at `clkbuf_leaf_56_net82/A`, run `route_sixteenth_pass`; 80 pins and 0.663 ns in run `route_eighth_pass`). The trunk nets are routed partly on met1 and met2 (`check_trunks`: 3,661 of 3,668 fail in run `route_sixteenth_pass`, 3,650 of 3,665 in run `route_twelfth_pass`; 105 segments narrower than the rule, on trunk nets that the patch stage's router moved with the rule off), because the router does not hold clock nets to the layers of global routing; 3,138 of them, most of them short nets between a delay cell or gate copy and the cell beside it, have no met3 or met4 wire at all: the pins of 947 of those lie within 7 um of each other and of 1,930 more within 14 um, one or two of the router's 6.9 um cells, where it reaches them on met1 and met2 (counted by pin span on the final database of run `route_twelfth_pass`, in a session outside make). Every trunk has the clock_trunk rule.
 - Global-route overflow: 51 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
   congestion table.
@@ -300,8 +296,10 @@ Open:
 - CI took 31 and 43 minutes on a clean checkout beside other jobs, 37
   minutes with an empty HOME on a clean clone of 08b1ae5, and 23 minutes
   on clean clones of 5c40691 and e36cbe3 with an empty HOME, the two side
-  by side; the commits after e36cbe3 change only the README and runs/.
-  That is over the 20-minute aim; most of it is global placement.
+  by side, and 27 minutes on a clean clone of 2984cf5 with an empty HOME
+  beside a sign-off run; the commits after 2984cf5 change only the README,
+  signoff/pending and runs/. That is over the 20-minute aim; most of it is
+  global placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session: a net that was special in the first run stays so to the second
   (DRT-0218 on freed nets, then DRT-0053, runs/patch_def_trials.rst), so a
