@@ -298,7 +298,7 @@ Open:
   on clean clones of 5c40691 and e36cbe3 with an empty HOME, the two side
   by side, and 27 minutes on a clean clone of 2984cf5 with an empty HOME
   beside a sign-off run; the commits after 2984cf5 change only the README,
-  signoff/pending and runs/. That is over the 20-minute aim; most of it is
+  doc/specification.rst, signoff/pending and runs/. That is over the 20-minute aim; most of it is
   global placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session: a net that was special in the first run stays so to the second
