@@ -26,7 +26,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 patch final gds check-floorplan \
+.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 patch patch2 final gds check-floorplan \
 	check-floorplan-bad ci-place early clean-flow
 
 $(FLOW)/setup.key: FORCE
@@ -129,8 +129,17 @@ $(FLOW)/patch.odb: $(FLOW)/patch.key
 	$(call RUN,patch) $(OPENROAD) flow/patch.tcl > $(FLOW)/patch.log
 	@grep -E '^patch' $(FLOW)/patch.log | grep -v '^patch: buffered' | tail -40
 
-$(FLOW)/final.key: FORCE | $(FLOW)/patch.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch.key)
+# a second round of the patch on the first round's routes, in sessions of
+# its own, since the router refuses a second run in one session
+$(FLOW)/patch2.key: FORCE | $(FLOW)/patch.odb
+	$(call key,flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl flow/patch_report.tcl flow/patch_procs.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/patch.key)
+
+$(FLOW)/patch2.odb: $(FLOW)/patch2.key
+	$(call RUN,patch2) env PATCH_IN=patch PATCH_OUT=patch2 $(OPENROAD) flow/patch.tcl > $(FLOW)/patch2.log
+	@grep -E '^patch' $(FLOW)/patch2.log | grep -v '^patch: buffered' | tail -40
+
+$(FLOW)/final.key: FORCE | $(FLOW)/patch2.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch2.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
@@ -170,6 +179,7 @@ route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
 patch: $(FLOW)/patch.odb
+patch2: $(FLOW)/patch2.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
