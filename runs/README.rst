@@ -407,3 +407,14 @@ routes after global routing. Hold is the worst of both corners.
      - 0 router violations; sign-off routing, DRC, LVS and parasitics clean
      - 14 antenna nets, 4 slew and 1 capacitance pins at ss, clock-tree slew 7 pins at 0.502 ns, 829,135 um2 of cells
      - route_sixteenth_pass.rst
+   * - ``route_seventeenth_pass``
+     - 644a77c RTL (frozen), flow of 1a5e8ad; the chain of ``route_sixteenth_pass`` and a second patch round on its routes
+     - GDS and full sign-off run
+     - -0.528 (patch round 2, own extraction), -0.528 (sign-off)
+     - +1.401 (sign-off)
+     - -11.46 (sign-off, 45 endpoints)
+     - +0.094 (fast, sign-off)
+     - not reported
+     - 0 router violations; sign-off routing, DRC, LVS and parasitics clean
+     - 4 antenna nets, 5 slew and 1 capacitance pins at ss, clock-tree slew 15 pins at 0.505 ns, 829,245 um2 of cells
+     - route_seventeenth_pass.rst
