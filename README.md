@@ -310,10 +310,9 @@ Open:
   minutes with an empty HOME on a clean clone of 08b1ae5, and 23 minutes
   on clean clones of 5c40691 and e36cbe3 with an empty HOME, the two side
   by side, and 27 minutes on a clean clone of 2984cf5 with an empty HOME
-  beside a sign-off run, and 26 minutes on a clean clone of 2ae2702 with an
-  empty HOME; the commits after 2ae2702 change only the README,
-  doc/specification.rst, signoff/pending, runs/, the Makefile's patch2
-  target and flow/final.tcl, which CI does not run. That is over the 20-minute aim; most of it is
+  beside a sign-off run, 26 minutes on a clean clone of 2ae2702 and 30
+  minutes on a clean clone of 9a85c1a, both with an empty HOME; the
+  commits after 9a85c1a change only the README. That is over the 20-minute aim; most of it is
   global placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session: a net that was special in the first run stays so to the second
