@@ -129,10 +129,12 @@ if {$hold_mode eq "none"} {
     puts "patch: $long trunk nets whose pins span at least $hold_trunk_um um held"
   }
   set hold_only $keep
+  # the names come from the trial's netlist, and a new netlist may lack some
   foreach name $opened {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "patch: clock net $name not found"
+      puts "patch: held clock net $name is not in this design"
+      continue
     }
     dict unset hold_only $name
     if {[dict exists $rules $name]} {

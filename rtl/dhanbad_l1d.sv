@@ -73,11 +73,11 @@ module dhanbad_l1d #(
 
   localparam int CORE_PORT_WIDTH    = 1 + 2 + 32 + 4 + 32 + 4;
   localparam int CORE_MACRO_WIDTH   = 8 * 32 + 4 * 8 + 4 * 32;
-  localparam int CORE_FIFO_WIDTH    = 1 + 1 + 69 + 1 + 4 + 1 + 1;
+  localparam int CORE_FIFO_WIDTH    = 1 + 1 + 69 + 1 + 4 + 1 + 1 + 1;
   localparam int CORE_COMPARE_WIDTH = 41 + 212 + 62 + 102 + 118 + 3;
   localparam int AXI_PORT_WIDTH     = 1 + 1 + 1 + 3 + 2 + 1 + 1 + 3 + 64 + 2 + 1;
   localparam int AXI_FIFO_WIDTH     = 41 + 1 + 73 + 1 + 1 + 1 + 1;
-  localparam int AXI_COMPARE_WIDTH  = 174 + 77 + 3;
+  localparam int AXI_COMPARE_WIDTH  = 174 + 77 + 4;
 
   // resets
   logic core_rst_n;
@@ -90,6 +90,7 @@ module dhanbad_l1d #(
   // crossing handshake
   logic core_sees_axi_down;
   logic core_sees_axi_ack;
+  logic core_sees_stale_writes;
   logic axi_sees_core_down;
   logic axi_sees_core_ack;
   logic core_down_main;
@@ -170,6 +171,7 @@ module dhanbad_l1d #(
   logic [3:0]                  core_check_bresp_word;
   logic                        core_check_bresp_empty;
   logic                        core_check_axi_down;
+  logic                        core_check_stale_writes;
   logic                        core_check_req_ready;
   logic                        core_check_rsp_valid;
   logic [3:0]                  core_check_rsp_tag;
@@ -211,6 +213,7 @@ module dhanbad_l1d #(
   logic [68:0] axi_main_rdata_word;
   logic        axi_main_bresp_push;
   logic [3:0]  axi_main_bresp_word;
+  logic        axi_main_stale_writes;
 
   // axi controller, checker copy
   logic                         axi_check_scan_en;
@@ -257,6 +260,7 @@ module dhanbad_l1d #(
   logic [68:0]                  axi_check_rdata_word;
   logic                         axi_check_bresp_push;
   logic [3:0]                   axi_check_bresp_word;
+  logic                         axi_check_stale_writes;
   logic [AXI_COMPARE_WIDTH-1:0] axi_main_outputs;
   logic [AXI_COMPARE_WIDTH-1:0] axi_check_outputs;
 
@@ -428,6 +432,14 @@ module dhanbad_l1d #(
     .q     (axi_sees_core_ack)
   );
 
+  // writes from before a core reset that still await their response
+  l1d_sync u_sync_stale_writes (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (axi_main_stale_writes),
+    .q     (core_sees_stale_writes)
+  );
+
   l1d_crossing_reset u_cross_core_main (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -545,7 +557,8 @@ module dhanbad_l1d #(
     .bresp_pop      (core_main_bresp_pop),
     .bresp_word     (bresp_head),
     .bresp_empty    (bresp_empty_gated),
-    .axi_down       (core_cross_down)
+    .axi_down       (core_cross_down),
+    .stale_writes   (core_sees_stale_writes)
   );
 
   assign core_req_ready = core_main_req_ready;
@@ -582,9 +595,9 @@ module dhanbad_l1d #(
   ) u_delay_core_fifo (
     .clk (clk_core),
     .d   ({req_full_gated, wdata_full_gated, rdata_head, rdata_empty_gated, bresp_head, bresp_empty_gated,
-           core_cross_down}),
+           core_cross_down, core_sees_stale_writes}),
     .q   ({core_check_req_full, core_check_wdata_full, core_check_rdata_word, core_check_rdata_empty,
-           core_check_bresp_word, core_check_bresp_empty, core_check_axi_down})
+           core_check_bresp_word, core_check_bresp_empty, core_check_axi_down, core_check_stale_writes})
   );
 
   // A delayed scan_en would break the chains through the checker's clock gates.
@@ -647,7 +660,8 @@ module dhanbad_l1d #(
     .bresp_pop      (core_check_bresp_pop),
     .bresp_word     (core_check_bresp_word),
     .bresp_empty    (core_check_bresp_empty),
-    .axi_down       (core_check_axi_down)
+    .axi_down       (core_check_axi_down),
+    .stale_writes   (core_check_stale_writes)
   );
 
   // macros
@@ -1005,7 +1019,8 @@ module dhanbad_l1d #(
     .bresp_push  (axi_main_bresp_push),
     .bresp_word  (axi_main_bresp_word),
     .bresp_full  (bresp_full_gated),
-    .core_down   (axi_cross_down)
+    .core_down   (axi_cross_down),
+    .stale_writes (axi_main_stale_writes)
   );
 
   // axi checker inputs, two cycles late
@@ -1079,7 +1094,8 @@ module dhanbad_l1d #(
     .bresp_push  (axi_check_bresp_push),
     .bresp_word  (axi_check_bresp_word),
     .bresp_full  (axi_check_bresp_full),
-    .core_down   (axi_check_core_down)
+    .core_down   (axi_check_core_down),
+    .stale_writes (axi_check_stale_writes)
   );
 
   // fifo copy compares, core side
@@ -1232,7 +1248,7 @@ module dhanbad_l1d #(
     axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready,
     axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_rready,
     axi_main_req_pop, axi_main_wdata_pop, axi_main_rdata_push, axi_main_rdata_word,
-    axi_main_bresp_push, axi_main_bresp_word,
+    axi_main_bresp_push, axi_main_bresp_word, axi_main_stale_writes,
     axi_down_main, axi_cross_reset, axi_cross_down
   };
 
@@ -1242,7 +1258,7 @@ module dhanbad_l1d #(
     axi_check_arvalid, axi_check_arid, axi_check_araddr, axi_check_arlen, axi_check_arsize, axi_check_arburst,
     axi_check_rready,
     axi_check_req_pop, axi_check_wdata_pop, axi_check_rdata_push, axi_check_rdata_word,
-    axi_check_bresp_push, axi_check_bresp_word,
+    axi_check_bresp_push, axi_check_bresp_word, axi_check_stale_writes,
     axi_down_check, axi_cross_reset_check, axi_cross_down_check
   };
 

@@ -55,7 +55,8 @@ module l1d_axi_ctrl (
   output logic        bresp_push,
   output logic [3:0]  bresp_word,
   input  logic        bresp_full,
-  input  logic        core_down
+  input  logic        core_down,
+  output logic        stale_writes
 );
 
   localparam logic [1:0] KIND_WRITEBACK = 2'd1;
@@ -82,11 +83,14 @@ module l1d_axi_ctrl (
   logic        aw_line;
   logic [1:0]  beats_left;
   logic        w_uncached;
+  logic        burst_cut;
+  logic        empty_beat;
   logic [7:0]  w_lane_strb;
   logic        read_accept;
   logic        write_accept;
   logic        read_stale;
   logic        write_stale;
+  logic        any_stale;
   logic [7:0]  read_outstanding;
   logic [7:0]  read_stale_ids;
   logic [7:0]  write_outstanding;
@@ -95,6 +99,10 @@ module l1d_axi_ctrl (
   logic [7:0]  read_retired;
   logic [7:0]  write_issued;
   logic [7:0]  write_retired;
+  logic [7:0]  read_offered;
+  logic [7:0]  write_offered;
+  logic [7:0]  read_stale_next;
+  logic [7:0]  write_stale_next;
   logic        unused_bits;
 
   // request fields
@@ -107,12 +115,14 @@ module l1d_axi_ctrl (
   assign req_axi_id   = req_uncached ? UNCACHED_ID : req_id;
 
   // request issue
-  // A request whose ID still has a response pending from before a core reset
-  // waits, so that the stale response cannot be taken for its own.
+  // No request is issued while a response from before a core reset is still
+  // due. A stale response could otherwise be taken for one with its ID, and
+  // AXI does not order a stale write against a newer access under another ID.
+  assign any_stale       = read_stale_ids != '0 || write_stale_ids != '0;
   assign read_slot_free  = !axi_arvalid || axi_arready;
   assign write_slot_free = (!axi_awvalid || axi_awready) && beats_left == 2'd0;
-  assign read_issue      = req_is_read && read_slot_free && !read_stale_ids[req_axi_id];
-  assign write_issue     = !req_is_read && write_slot_free && !write_stale_ids[req_axi_id];
+  assign read_issue      = req_is_read && read_slot_free && !any_stale;
+  assign write_issue     = !req_is_read && write_slot_free && !any_stale;
   assign req_pop         = !req_empty && !core_down && (read_issue || write_issue);
   assign ar_load         = req_pop && req_is_read;
   assign aw_load         = req_pop && !req_is_read;
@@ -190,16 +200,25 @@ module l1d_axi_ctrl (
   assign axi_awburst = 2'b01;
 
   // write data channel
-  // While the core side is down, the beats of a burst already started are
-  // sent with every strobe low, because the AXI burst must still complete.
-  assign w_load    = beats_left != 2'd0 && (!axi_wvalid || axi_wready) && (core_down || !wdata_empty);
-  assign wdata_pop = w_load && !core_down;
+  // The beats of a burst that a core reset cut are sent with every strobe
+  // low, also after the core side is back, because the AXI burst must still
+  // complete and the core reset emptied the data FIFO.
+  assign empty_beat = core_down || burst_cut;
+  assign w_load     = beats_left != 2'd0 && (!axi_wvalid || axi_wready) && (empty_beat || !wdata_empty);
+  assign wdata_pop  = w_load && !empty_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beats_left <= 2'd0;
       axi_wvalid <= 1'b0;
+      burst_cut  <= 1'b0;
     end else begin
+      if (w_load && beats_left == 2'd1) begin
+        burst_cut <= 1'b0;
+      end else if (core_down && beats_left != 2'd0) begin
+        burst_cut <= 1'b1;
+      end
+
       if (aw_load) begin
         beats_left <= req_kind == KIND_WRITEBACK ? 2'd2 : 2'd1;
       end else if (w_load) begin
@@ -227,8 +246,8 @@ module l1d_axi_ctrl (
       axi_wstrb <= '0;
       axi_wlast <= 1'b0;
     end else begin
-      axi_wdata <= core_down ? '0 : wdata_word[72:9];
-      axi_wstrb <= core_down ? '0 : (w_uncached ? w_lane_strb : wdata_word[8:1]);
+      axi_wdata <= empty_beat ? '0 : wdata_word[72:9];
+      axi_wstrb <= empty_beat ? '0 : (w_uncached ? w_lane_strb : wdata_word[8:1]);
       axi_wlast <= beats_left == 2'd1;
     end
   end
@@ -258,17 +277,26 @@ module l1d_axi_ctrl (
 
   // transactions in flight per ID
   // Anything in flight while the core side is down is marked stale, and its
-  // response is accepted and dropped even after the core side is back.
+  // response is accepted and dropped even after the core side is back. An
+  // address still offered counts as in flight, since AXI lets no master take
+  // back a valid.
   always_comb begin
     read_issued   = '0;
     read_retired  = '0;
+    read_offered  = '0;
     write_issued  = '0;
     write_retired = '0;
+    write_offered = '0;
     read_issued[axi_arid]   = axi_arvalid && axi_arready;
     read_retired[axi_rid]   = read_accept && axi_rlast;
+    read_offered[axi_arid]  = axi_arvalid;
     write_issued[axi_awid]  = axi_awvalid && axi_awready;
     write_retired[axi_bid]  = write_accept;
+    write_offered[axi_awid] = axi_awvalid;
   end
+
+  assign read_stale_next  = (read_stale_ids | ((read_outstanding | read_offered) & {8{core_down}})) & ~read_retired;
+  assign write_stale_next = (write_stale_ids | ((write_outstanding | write_offered) & {8{core_down}})) & ~write_retired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,11 +304,13 @@ module l1d_axi_ctrl (
       read_stale_ids    <= '0;
       write_outstanding <= '0;
       write_stale_ids   <= '0;
+      stale_writes      <= 1'b0;
     end else begin
       read_outstanding  <= (read_outstanding & ~read_retired) | read_issued;
-      read_stale_ids    <= (read_stale_ids | (read_outstanding & {8{core_down}})) & ~read_retired;
+      read_stale_ids    <= read_stale_next;
       write_outstanding <= (write_outstanding & ~write_retired) | write_issued;
-      write_stale_ids   <= (write_stale_ids | (write_outstanding & {8{core_down}})) & ~write_retired;
+      write_stale_ids   <= write_stale_next;
+      stale_writes      <= write_stale_next != '0;
     end
   end
 

@@ -55,7 +55,8 @@ module l1d_core_ctrl #(parameter int MISS_DEPTH = 4) (
   output logic              bresp_pop,
   input  logic [3:0]        bresp_word,
   input  logic              bresp_empty,
-  input  logic              axi_down
+  input  logic              axi_down,
+  input  logic              stale_writes
 );
 
   localparam int SLOTS = 8;
@@ -876,7 +877,7 @@ module l1d_core_ctrl #(parameter int MISS_DEPTH = 4) (
 
   // enable changes wait for every buffer and every write response
   assign quiet   = !lookup_busy && sb_count == 4'd0 && drain_idle && mb_valid == '0 && wb_empty
-                && rq_count == 4'd0 && slots_used == 4'd0 && bus_idle && !core_rsp_valid;
+                && rq_count == 4'd0 && slots_used == 4'd0 && bus_idle && !core_rsp_valid && !stale_writes;
   assign flushed = wb_empty && bus_idle;
 
   l1d_control #(

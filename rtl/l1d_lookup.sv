@@ -645,7 +645,7 @@ module l1d_lookup #(
         lru_way    = !hit_way;
         if (is_load) begin
           respond       = 1'b1;
-          respond_error = data_uncorrectable && !forward_full;
+          respond_error = data_uncorrectable;
           rewrite       = data_correctable;
         end else begin
           resolve = 1'b1;

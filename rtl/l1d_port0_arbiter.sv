@@ -81,6 +81,8 @@ module l1d_port0_arbiter (
   logic [31:0] data_flip;
   logic [21:0] field_flip;
   logic [3:0]  data_select;
+  logic [28:0] flipped_tag;
+  logic [28:0] wtag_way1;
 
   assign job_grant = job_valid && !drain_write;
 
@@ -136,6 +138,10 @@ module l1d_port0_arbiter (
   assign tag_injected  = tag_arm && next_tag_write;
   assign inject_tag    = tag_injected;
 
+  // A sweep writes both ways at once, and only way 0 takes the injection, so
+  // that one arm gives one error.
+  assign flipped_tag = next_tag ^ {check_flip, field_flip};
+
   always_comb begin
     data_flip  = '0;
     field_flip = '0;
@@ -158,6 +164,7 @@ module l1d_port0_arbiter (
       wdata        <= '0;
       wcheck       <= '0;
       wtag         <= '0;
+      wtag_way1    <= '0;
       store_write  <= 1'b0;
     end else begin
       data_select  <= next_data_select;
@@ -168,7 +175,8 @@ module l1d_port0_arbiter (
       row          <= next_row;
       wdata        <= data_injected ? next_data ^ data_flip : next_data;
       wcheck       <= data_injected ? next_check ^ check_flip : next_check;
-      wtag         <= inject_tag ? next_tag ^ {check_flip, field_flip} : next_tag;
+      wtag         <= inject_tag ? flipped_tag : next_tag;
+      wtag_way1    <= inject_tag && next_tag_select != 2'b11 ? flipped_tag : next_tag;
       store_write  <= next_store;
     end
   end
@@ -189,7 +197,7 @@ module l1d_port0_arbiter (
       tag_p0_sel[w]     = tag_select[w];
       tag_p0_write[w]   = tag_write;
       tag_p0_addr[w]    = row[9:2];
-      tag_p0_wdata[w]   = {3'b000, wtag};
+      tag_p0_wdata[w]   = {3'b000, w == 0 ? wtag : wtag_way1};
     end
   end
 

@@ -48,8 +48,8 @@ reason = "every AXI address is word-aligned: lines are 16-byte aligned and uncac
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_*.read_state", "u_fifo_*.write_state", "u_cross_axi_main.down", "u_cross_core_main.down", "u_sync_axi_down.q", "u_sync_core_down.q", "u_compare_axi.fail_rail", "u_compare_axi.pass_rail"]
-reason = "Gray pointers of the crossing FIFOs, the reset handshake levels and the AXI comparator's two-rail result, each into a two-flop synchronizer"
+from = ["u_fifo_*.read_state", "u_fifo_*.write_state", "u_cross_axi_main.down", "u_cross_core_main.down", "u_sync_axi_down.q", "u_sync_core_down.q", "u_axi_main.stale_writes", "u_compare_axi.fail_rail", "u_compare_axi.pass_rail"]
+reason = "Gray pointers of the crossing FIFOs, the reset handshake levels, the stale-write level and the AXI comparator's two-rail result, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

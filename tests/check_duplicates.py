@@ -36,6 +36,7 @@ SINGLE_SYNCS = {
     "u_sync_axi_ack": 2,
     "u_sync_core_down": 2,
     "u_sync_core_ack": 2,
+    "u_sync_stale_writes": 2,
     "u_sync_axi_result": 4,
 }
 
