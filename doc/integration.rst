@@ -14,27 +14,38 @@ Hand-off views
 
    * - view
      - content
+     - built by
    * - GDS
-     - routed layout of the whole block
-   * - LEF abstract
-     - outline, pins, obstructions on met1 to met4, supply pins on met5
-   * - Liberty
-     - timing model of the block at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - routed layout of the whole block, streamed from the final DEF with the
+       cell and SRAM layouts of the PDK
+     - ``make gds`` (``final.gds``)
+   * - DEF
+     - placement, routes and pins of the final database
+     - ``make final`` (``final.def``)
    * - netlist
      - gate-level Verilog of the final layout, scan chains included
+     - ``make final`` (``final.v``)
    * - SPEF
-     - parasitics extracted from the routed block, maximum and minimum RC
+     - parasitics extracted from the routed block, one file for each corner
+       (ss, tt and ff)
+     - the sign-off command, run by ``make signoff``
    * - SDC
      - constraints of modes ``func`` and ``shift``, with the derates below
-   * - pin order
-     - pin placement as written by the flow
+     - written by hand, not built
+   * - LEF abstract
+     - outline, pins, obstructions on met1 to met4, supply pins on met5
+     - not built yet
+   * - Liberty
+     - timing model of the block at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - not built yet
 
-All views come from one routed database and are built by make. None has been
-built yet, because the flow has so far run up to placement. The SRAM timing
-inside the Liberty model will rest on the kit's typical-only macro view, so its
-figures will be estimates. Timing is not yet closed. The first placement missed
-``clk_core`` by 0.682 ns on a stage-C path, and routed timing is not yet
-measured.
+The flow runs from synthesis to GDS, and the pin positions are those of the
+final DEF. The block is not signed off. In the sign-off run of
+``route_seventeenth_pass``, setup at the slow corner on extracted parasitics
+misses by 0.528 ns on ``clk_core`` (45 endpoints, TNS -11.46 ns) and passes on
+``clk_axi`` (+1.401 ns) in mode ``func``. Mode ``shift`` passes (+2.910 ns), hold
+passes in both modes at every corner (worst +0.094 ns), and no port budget
+fails. The antenna and electrical checks of that run are also open.
 
 Outline and pins
 ----------------
@@ -63,7 +74,7 @@ S bounding box so that the notch can be used at the top level.
 Signals inside the block use met1 to met4, and its power grid uses met4 and
 met5. The abstract obstructs met1 to met4 over the whole L, so top-level signals
 are routed around the block. The order of the pins along each edge is the one in
-the pin-order view.
+the final DEF.
 
 Clocks
 ------
@@ -144,7 +155,7 @@ The same derates are applied to setup and hold, which only tightens each check.
 Maximum transition is 1.0 ns on data nets and 0.5 ns on clock paths.
 
 Port delays count from the mean clock arrival at the block's registers. They
-apply in mode ``func``, and each minimum delay is 0.
+apply in both modes, and each minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +184,19 @@ apply in mode ``func``, and each minimum delay is 0.
      - 7.3 ns
      -
      - 10 fF
+   * - ``scan_in``, ``scan_out``, chains 0 to 3 and 4 to 7
+     - ``clk_core``, ``clk_axi``
+     - half the period
+     - half the period
+     - ``sky130_fd_sc_hd__buf_2``
+     - 10 fF
 
 Every output is driven from a register, and no path runs from an input port to
 an output port. The paths between the two clock domains inside the block are
 bounded by ``set_max_delay -ignore_clock_latency`` of 13.333 ns with
-``set_false_path -hold``, each with its reason in the SDC. The port delays of
-mode ``shift`` are set in the shift constraints, which are not written yet.
+``set_false_path -hold``, each with its reason in the SDC. The reset pins are
+bounded by 13.333 ns in the same way, and mode ``shift`` holds both resets
+high.
 
 Scan
 ----
@@ -188,8 +206,8 @@ chains on ``clk_core``, and ``scan_in[7:4]`` and ``scan_out[7:4]`` those on
 ``clk_axi``. In shift both clocks run at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. ``scan_mode`` sends both resets straight from their pins,
 deselects every SRAM and is static. ``scan_en`` opens every clock gate. The
-chains of the first placement hold 2,742 or 2,743 flip-flops on ``clk_core`` and
-510 or 511 on ``clk_axi``.
+chains stitched in placement of run ``route_fifth_pass`` hold 2,765 flip-flops
+each on ``clk_core``, and 510 (three chains) or 511 on ``clk_axi``.
 
 Power
 -----

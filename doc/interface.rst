@@ -144,13 +144,16 @@ no effect, and it issues no AXI write even while the cache is disabled. Stores
 and configuration writes have no response. Loads and
 configuration reads each get exactly one response, which carries the request's tag.
 ``core_rsp_tag``, ``core_rsp_rdata`` and ``core_rsp_err`` are unspecified while
-``core_rsp_valid`` is low.
+``core_rsp_valid`` is low, and ``core_rsp_rdata`` is unspecified when
+``core_rsp_err`` is high.
 Responses can arrive in any order. The core must keep the tags of outstanding loads
 and configuration reads unique.
 
 A load that hits in the cache, or whose bytes are all held by the store buffer, the
 lookup pipeline or the miss buffer, is answered in the fourth cycle after the cycle
-in which it was accepted. A configuration read is answered with the same latency.
+in which it was accepted, unless an older access to the same line is being
+replayed (see Outcome where requests meet). A configuration read is answered with
+the same latency.
 A load that misses is answered when its line is filled, or when its uncached read
 completes. Hits sustain one accepted access per cycle while no buffer is full.
 
@@ -171,16 +174,21 @@ Order of acceptance at the core port is program order. The following rules hold.
      - the load returns the value before the store
    * - two stores to the same byte
      - the younger one's value is kept
-   * - request behind a miss that waits for a free miss-buffer entry
-     - a younger access to the same line is handled after the waiting one
+   * - request behind an older access to the same line that is replayed (for
+       example a miss that waits for a free miss-buffer entry)
+     - the younger access is handled after the replayed one. A load behind it
+       is replayed too, even if older stores hold all its bytes
    * - load while its word is being drained, corrected or filled
      - same result as if each earlier store had been written to the array first
    * - two loads
      - their responses may come in either order
    * - a fill's response and a hit's response in the same cycle
      - the hit is answered first; the fill's response waits
-   * - configuration write to ``CTRL``
+   * - configuration write to ``CTRL`` that changes ``enable``
      - every earlier access completes first (see Enable and disable)
+   * - configuration write to ``CTRL`` that leaves ``enable`` unchanged
+     - later requests wait until it has passed stage D. Earlier misses can
+       complete after it
    * - configuration write to ``INJECT``
      - applies to the first data or tag write issued after it reaches stage D; that
        write can belong to an older store that is still draining
@@ -214,7 +222,9 @@ listed below, read as zero and ignore writes.
      - ``LOCK``
      - [1:0] ``way_lock``
      - 0
-     - a locked way is never chosen for replacement; hits in it are served
+     - Bit i locks way i. A locked way is not chosen as the victim of a miss
+       that reaches stage D after the write, and with both ways locked such a
+       miss is an uncached access. Hits in a locked way are served
    * - 2
      - ``INJECT``
      - [0] ``data_arm``, [1] ``tag_arm``, [14:8] ``check_flip``, [20:16]
@@ -226,8 +236,9 @@ listed below, read as zero and ignore writes.
      - [0] ``corrected``, [1] ``uncorrectable``, [2] ``axi_error``, [3]
        ``on_tag``, [4] ``way``, [14:8] ``syndrome``
      - 0
-     - sticky error flags and the last captured syndrome; any write clears the
-       register
+     - ``corrected``, ``uncorrectable`` and ``axi_error`` are sticky.
+       ``on_tag``, ``way`` and ``syndrome`` describe the last captured error. A
+       write clears ``ERR_STATUS`` and leaves ``ERR_ADDR``
    * - 4
      - ``ERR_ADDR``
      - [31:0]
@@ -247,9 +258,12 @@ while it is set, or by the next fill row write, whichever comes first, is writte
 ``bit_flip`` is set, data bit ``bit_index`` inverted. When ``tag_arm`` is set, the
 next tag write of any kind is changed in the same way, including the
 invalidation of a victim and the write that marks a line dirty, where ``bit_index`` counts over the 22
-bits of tag, valid and dirty (values 22 to 31 flip nothing). Each arm bit is
-cleared by hardware when its write has been made. One flipped bit gives a
-correctable error on a later read, and two give an uncorrectable one.
+bits of tag, valid and dirty (values 22 to 31 flip nothing). A sweep writes
+both tags of a set at once, and only the way-0 tag is changed. Each arm bit is
+cleared by hardware when its write has been made. A fill writes its words in
+order from word 0, so a data arm set before a fill's first row write and taken
+by that fill changes word 0. One flipped bit gives a correctable error on a later
+read, and two give an uncorrectable one.
 
 Errors
 ~~~~~~
@@ -262,9 +276,9 @@ in later cycles, and the rewrite of a corrected word does not pulse again. A
 load that reads an uncorrectable data word is answered with ``core_rsp_err`` high,
 ``sm_ecc_uncorr`` pulses, and the error is captured. A store merged into an
 uncorrectable word leaves it uncorrectable, so later loads see the error too. An
-uncorrectable tag makes the set unusable for that line until the next core
-reset. ``sm_ecc_uncorr`` pulses, a load is answered with ``core_rsp_err`` high
-and a store is discarded.
+uncorrectable tag makes its whole set unusable until the next core reset or
+disable sweep. A load to the set gets ``core_rsp_err`` and a store to it is
+discarded, and ``sm_ecc_uncorr`` pulses for each such access.
 
 An AXI error response (``SLVERR`` or ``DECERR``) on a fill answers every load
 waiting for that line with ``core_rsp_err`` high, discards the stores merged into
@@ -335,11 +349,13 @@ response is given for a request accepted before it. After it, the core domain
 invalidates every tag in a sweep of 256 cycles with ``core_req_ready`` low, and
 the cache is disabled. The AXI side completes the bursts that it has started
 (remaining write beats go out with all strobes low) and drops their results.
+It issues no new AXI request until every response to a transaction issued
+before the reset has arrived, an address still offered at the reset included.
 
 An AXI reset alone keeps every miss-buffer and write-back entry. Hits and buffer
-hits continue. Once the AXI domain is out of reset, every transaction that had no
-completion is issued again, and a fill's beats received before the reset are
-discarded.
+hits continue while no buffer is full. Once the AXI domain is out of reset, every
+transaction that had no completion is issued again, and a fill's beats received
+before the reset are discarded.
 
 In ``scan_mode`` both resets come straight from their pins and every macro is
 deselected.
