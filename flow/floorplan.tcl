@@ -54,10 +54,12 @@ set core_y1 [um [$core yMax]]
 
 # notch
 # Rows that reach above the middle line end at the middle column, and the
-# notch is blocked for placement and on every routing layer.
+# notch is blocked for placement and on every routing layer. A row counts as
+# reaching above the line when its met1 rail does (0.24 um past its edge),
+# since the grid leaves a rail that enters the notch unconnected (PSM-0069).
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $half]} {
+  if {[$box yMax] + [dbu 0.24] <= [dbu $half]} {
     continue
   }
   set site [$row getSite]
