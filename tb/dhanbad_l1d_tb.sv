@@ -1459,6 +1459,74 @@ module dhanbad_l1d_tb;
     disable_and_check("after the hazard cases");
   endtask
 
+  // write-back taken before a core reset and answered 8 us later
+  task automatic write_back_through_reset(bit enable_after);
+    logic [31:0] line;
+    logic [31:0] word;
+    int write_backs;
+    int answered;
+    longint accepted;
+    case_name = enable_after ? "enable after a core reset with a write-back unanswered"
+                             : "store after a core reset to the word of an unanswered write-back";
+    line = 32'h0077_7210;
+    word = line | 32'h4;
+    axi_profile(100, 100, 2, 0);
+    sb.read_first = 1'b1;
+    if (!model.enable) begin
+      enable_cache();
+    end
+    place(line, 0);
+    store(word, 4'hf, 32'h1111_1111);
+    settle(10);
+    write_backs = sb.write_backs_issued;
+    answered = answered_writes(line);
+    sb.held_response_ids = 8'h03;
+    write_register(REG_LOCK, 32'h2);
+    load(address_of('h0778, set_of(line)));
+    wait_accepted();
+    while (sb.write_backs_issued == write_backs) begin
+      @(posedge clk_core);
+    end
+    fork
+      begin
+        #(8000.0);
+        sb.held_response_ids = '0;
+      end
+    join_none
+    cycles(20);
+    reset_core(RESET_MIN_NS);
+    wait_ready();
+
+    if (enable_after) begin
+      accepted = accepted_count;
+      write_register(REG_CTRL, 32'h1);
+      load(line);
+      load(word);
+      while (accepted_count == accepted) begin
+        @(posedge clk_core);
+      end
+      do begin
+        @(negedge clk_core);
+        if (core_req_ready && answered_writes(line) == answered) begin
+          fail("core_req_ready rose after the enable before the write-back's response");
+        end
+      end while (answered_writes(line) == answered);
+      settle(10);
+    end else begin
+      store(word, 4'hf, 32'h2222_2222);
+      load(word);
+      settle(10);
+      if (sb.memory.word(word) !== 32'h2222_2222) begin
+        fail($sformatf("memory word %h holds %h once the held write-back is answered, not the younger store's 22222222", word,
+                       sb.memory.word(word)));
+      end
+      load(word);
+      settle(10);
+    end
+    case_name = "";
+    axi_normal();
+  endtask
+
   // ordering where requests meet, with reads answered ahead of writes
 
   task automatic test_ordering();
@@ -1582,6 +1650,9 @@ module dhanbad_l1d_tb;
     settle(4);
     ecc_allowed = 1'b0;
     message_cases();
+    for (int trial = 0; trial < 2; trial++) begin
+      write_back_through_reset(trial == 1);
+    end
     disable_and_check("after the ordering cases");
   endtask
 
@@ -1703,6 +1774,35 @@ module dhanbad_l1d_tb;
     end
     settle(20);
     axi_normal();
+
+    // armed tag injection taken by a disable sweep
+    for (int trial = 0; trial < 2; trial++) begin
+      case_name = trial == 0 ? "tag bit flip armed before a disable sweep" : "tag check-bit flip armed before a disable sweep";
+      ecc_allowed = 1'b1;
+      clear_status();
+      if (trial == 0) begin
+        write_register(REG_INJECT, inject_word(1'b0, 1'b1, 7'h00, 5, 1'b1));
+      end else begin
+        write_register(REG_INJECT, inject_word(1'b0, 1'b1, 7'h04, 0, 1'b0));
+      end
+      write_register(REG_CTRL, 32'h1);
+      write_register(REG_CTRL, 32'h0);
+      write_register(REG_CTRL, 32'h1);
+      settle(10);
+      model.inject_done(1'b1);
+      read_register(REG_INJECT);
+      settle(4);
+      expect_ecc(0, 0, "sweep and enable with an armed tag write");
+      x = address_of('h0530 + trial, 0, 1);
+      load(x);
+      settle(10);
+      expect_ecc(1, 0, "load of set 0 after the sweep took the armed tag write");
+      model.capture_ecc(1'b0, 1'b1, 0, trial == 1, trial == 1 ? 7'h04 : 7'h00, x, SET_ADDRESS);
+      check_capture();
+      clear_status();
+      ecc_allowed = 1'b0;
+    end
+    case_name = "";
     disable_and_check("after the enable changes");
     for (int i = 0; i < 8; i++) begin
       read_register(i);
@@ -1999,6 +2099,32 @@ module dhanbad_l1d_tb;
     model.capture_ecc(1'b1, 1'b1, 0, 1'b1, 7'h11, x, SET_ADDRESS);
     check_capture();
 
+    // load over an uncorrectable word behind a whole-word store
+    x = address_of('h0630, 40, 1);
+    place(x, 0);
+    write_register(REG_INJECT, inject_word(1'b1, 1'b0, 7'h03, 0, 1'b0));
+    settle(10);
+    store(x, 4'hf, random.next());
+    settle(10);
+    model.inject_done(1'b0);
+    model.poison(x);
+    corr_seen = 0;
+    uncorr_seen = 0;
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      case_name = $sformatf("load %0d cycles behind a whole-word store over an uncorrectable word", spacing);
+      store(x, 4'hf, 32'h1234_5678);
+      gap(spacing);
+      load(x);
+      settle(10);
+      if (uncorr_seen == 0) begin
+        fail("sm_ecc_uncorr did not pulse");
+      end
+      uncorr_seen = 0;
+    end
+    case_name = "";
+    corr_seen = 0;
+    clear_status();
+
     // a core reset drops the damaged lines
     ecc_allowed = 1'b0;
     reset_core(RESET_MIN_NS);
@@ -2133,6 +2259,79 @@ module dhanbad_l1d_tb;
     enable_cache();
   endtask
 
+  // write-back cut by a core reset, wready held low past the release
+  task automatic burst_cut_past_release();
+    logic [31:0] victim;
+    logic [31:0] other;
+    logic [31:0] kept[4];
+    int waited;
+    case_name = "write burst cut by a core reset, wready raised after the release";
+    axi_profile(100, 100, 2, 0);
+    victim = 32'h0010_7600;
+    other = address_of('h0109, set_of(victim), 1);
+    place(victim, 0);
+    store(victim, 4'hf, random.next());
+    store(victim | 32'hc, 4'hf, random.next());
+    settle(10);
+    for (int word = 2; word < 4; word++) begin
+      kept[word] = sb.memory.word(victim | 32'(4 * word));
+    end
+    sb.wready_percent = 0;
+    write_register(REG_LOCK, 32'h2);
+    load(address_of('h0108, set_of(victim)));
+    wait_accepted();
+    while (!axi_wvalid) begin
+      @(posedge clk_axi);
+    end
+    repeat (2) @(posedge clk_axi);
+    if (!axi_wvalid) begin
+      fail("the write-back's first beat is not waiting before the reset");
+    end
+    reset_core(RESET_MIN_NS);
+    cycles(20);
+    sb.wready_percent = 100;
+
+    // beats sampled at the falling edge
+    do begin
+      @(negedge clk_axi);
+    end while (!(axi_wvalid && axi_wready));
+    if (axi_wstrb !== 8'hff || axi_wlast !== 1'b0) begin
+      fail($sformatf("first beat has strobes %h and last %b, not ff and 0", axi_wstrb, axi_wlast));
+    end
+    waited = 0;
+    do begin
+      @(negedge clk_axi);
+      waited++;
+      if (waited > 4) begin
+        fail("no second beat within 4 AXI cycles of the first");
+      end
+    end while (!(axi_wvalid && axi_wready));
+    if (axi_wstrb !== 8'h00 || axi_wlast !== 1'b1) begin
+      fail($sformatf("second beat has strobes %h and last %b, not 00 and 1", axi_wstrb, axi_wlast));
+    end
+
+    wait_ready();
+    store(other, 4'b1010, random.next());
+    load(other);
+    waited = 0;
+    while (requests.size() != 0 || presented_valid || outstanding != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        fail("the uncached store and load after the cut burst were not completed in 400 cycles");
+      end
+    end
+    settle(10);
+    for (int word = 2; word < 4; word++) begin
+      if (sb.memory.word(victim | 32'(4 * word)) !== kept[word]) begin
+        fail($sformatf("memory word %h holds %h, not %h as before the cut burst", victim | 32'(4 * word),
+                       sb.memory.word(victim | 32'(4 * word)), kept[word]));
+      end
+    end
+    case_name = "";
+    enable_cache();
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] victim;
     int empty_beats;
@@ -2184,6 +2383,7 @@ module dhanbad_l1d_tb;
       end
       enable_cache();
     end
+    burst_cut_past_release();
     axi_normal();
     traffic(200, 50, 40, 40, 10, 20);
     settle(20);
@@ -2381,11 +2581,101 @@ module dhanbad_l1d_tb;
     disable_and_check("after the random resets");
   endtask
 
+  function automatic int answered_writes(logic [31:0] address);
+    return sb.writes_answered.exists(address) ? sb.writes_answered[address] : 0;
+  endfunction
+
+  // stale address offered through a core reset
+  task automatic stale_address_through_reset();
+    logic [31:0] old_address;
+    logic [31:0] new_address;
+    logic [31:0] old_word;
+    logic [31:0] found;
+    int answered;
+
+    // read channel
+    case_name = "stale read address offered through a core reset";
+    axi_profile(100, 100, 2, 0);
+    sb.read_latency_min = 2;
+    store(32'h0012_3104, 4'hf, 32'haaaa_aaaa);
+    store(32'h0045_6208, 4'hf, 32'hcccc_cccc);
+    settle(10);
+    sb.arready_percent = 0;
+    load(32'h0012_3104);
+    wait_accepted();
+    cycles(20);
+    if (!axi_arvalid) begin
+      fail("the read address is not offered before the reset");
+    end
+    reset_core(RESET_MIN_NS);
+    wait_ready();
+    load(32'h0045_6208);
+    wait_accepted();
+    cycles(40);
+    sb.arready_percent = 100;
+    settle(10);
+
+    // write channel. the old write is answered after 2 us and the next one 1 us later, so that a store
+    // completed by the old response shows before its own arrives
+    case_name = "stale write address offered through a core reset";
+    old_address = 32'h0032_1114;
+    new_address = 32'h0065_4218;
+    old_word = sb.memory.word(old_address);
+    sb.read_first = 1'b1;
+    sb.awready_percent = 0;
+    sb.held_response_ids = 8'h80;
+    store(old_address, 4'hf, 32'h1111_1111);
+    wait_accepted();
+    cycles(20);
+    if (!axi_awvalid) begin
+      fail("the write address is not offered before the reset");
+    end
+    reset_core(RESET_MIN_NS);
+    wait_ready();
+    answered = answered_writes(new_address);
+    store(new_address, 4'hf, 32'h2222_2222);
+    wait_accepted();
+    fork
+      begin
+        cycles(40);
+        sb.awready_percent = 100;
+        repeat (100) @(posedge clk_axi);
+        sb.held_response_passes = 1;
+        repeat (50) @(posedge clk_axi);
+        sb.held_response_ids = '0;
+        sb.held_response_passes = 0;
+      end
+      begin
+        do begin
+          @(negedge clk_core);
+        end while (!core_req_ready);
+        if (answered_writes(new_address) == answered) begin
+          fail($sformatf("the store to %h was completed before its own write response", new_address));
+        end
+        if (sb.memory.word(new_address) !== 32'h2222_2222) begin
+          fail($sformatf("memory word %h holds %h when the store completes", new_address, sb.memory.word(new_address)));
+        end
+      end
+    join
+    load(new_address);
+    settle(10);
+
+    // the old write may land with its data or with none
+    found = sb.memory.word(old_address);
+    if (found !== old_word && found !== 32'h1111_1111) begin
+      fail($sformatf("memory word %h holds %h after the old write", old_address, found));
+    end
+    model.set_word(old_address, found);
+    case_name = "";
+    axi_normal();
+  endtask
+
   // the reset assertion swept over the cycles of transfers between the clocks
   task automatic test_reset_sweep();
     logic [31:0] x;
     longint start;
     start_up();
+    stale_address_through_reset();
     enable_cache();
     axi_profile(100, 100, 1, 0);
 

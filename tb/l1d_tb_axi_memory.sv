@@ -382,7 +382,8 @@ module l1d_tb_axi_memory (
       burst = sb.memory.open_writes[i];
       if (burst.have_address && !seen_id[burst.id]) begin
         seen_id[burst.id] = 1'b1;
-        if (burst.reported && burst.ready_cycle <= sb.now_axi && !sb.hold_writes) begin
+        if (burst.reported && burst.ready_cycle <= sb.now_axi && !sb.hold_writes
+            && (!sb.held_response_ids[burst.id] || sb.held_response_passes > 0)) begin
           candidates.push_back(i);
         end
       end
@@ -391,6 +392,9 @@ module l1d_tb_axi_memory (
       return;
     end
     burst = sb.memory.open_writes[candidates[sb.random.below(candidates.size())]];
+    if (sb.held_response_ids[burst.id]) begin
+      sb.held_response_passes--;
+    end
     bvalid = 1'b1;
     bid = burst.id;
     bresp = burst.error ? (sb.random.chance(50) ? 2'b10 : 2'b11) : 2'b00;

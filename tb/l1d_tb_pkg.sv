@@ -2,8 +2,15 @@ package l1d_tb_pkg;
 
   import l1d_ref_model_pkg::*;
 
+  // directed case running now, named in every failure
+  string case_name = "";
+
   function automatic void fail(string message);
-    $display("%0t BENCH FAIL %s", $time, message);
+    if (case_name != "") begin
+      $display("%0t BENCH FAIL %s: %s", $time, case_name, message);
+    end else begin
+      $display("%0t BENCH FAIL %s", $time, message);
+    end
     $finish;
   endfunction
 
@@ -166,6 +173,8 @@ package l1d_tb_pkg;
     bit hold_second_beat = 0;
     int read_beats_sent = 0;
     bit hold_writes = 0;
+    logic [7:0] held_response_ids = '0;
+    int held_response_passes = 0;
     int read_errors[logic [31:0]];
     int write_errors[logic [31:0]];
 
@@ -203,6 +212,7 @@ package l1d_tb_pkg;
     int reads_pending = 0;
     bit lock_used = 0;
     bit fill_id_open[8] = '{default: 1'b0};
+    int writes_answered[logic [31:0]];
     bit write_back_id_open[2] = '{default: 1'b0};
 
     function new(int seed);
@@ -427,6 +437,10 @@ package l1d_tb_pkg;
       if (show_axi) begin
         $display("%0t axi write id %0d address %h answered, error %0d", $time, id, address, error);
       end
+      if (!writes_answered.exists(address)) begin
+        writes_answered[address] = 0;
+      end
+      writes_answered[address]++;
       if (id == 3'(UNCACHED_ID)) begin
         uncached_open = 1'b0;
         uncached_write_open = 1'b0;
@@ -439,6 +453,10 @@ package l1d_tb_pkg;
       uncached_access_t wanted;
       string kind;
       kind = seen.write ? "write" : "read";
+      // offered before the core reset took effect: stale, even when taken after it
+      if (started <= core_reset_axi + CORE_DOWN_CYCLES && (!seen.write || seen.strobe == 8'h00 || started < core_reset_axi)) begin
+        return;
+      end
       if (uncached_open) begin
         fail($sformatf("uncached %s of %h while another uncached access is open", kind, seen.address));
       end
@@ -455,10 +473,6 @@ package l1d_tb_pkg;
         if (uncached_reissue && uncached_last_valid && same_uncached(uncached_last, seen)) begin
           uncached_reissue = 1'b0;
           open_uncached(seen);
-          return;
-        end
-        // started before the core reset took effect, and finished with no strobes
-        if (started <= core_reset_axi + CORE_DOWN_CYCLES && (!seen.write || seen.strobe == 8'h00 || started < core_reset_axi)) begin
           return;
         end
         fail($sformatf("uncached %s of %h that no request asked for", kind, seen.address));
