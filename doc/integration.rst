@@ -51,8 +51,8 @@ Outline and pins
 ----------------
 
 The block is a square of side S with its north-east quadrant removed. The
-floorplan run fixed S at 2777.5 um, with the cells and macros at 46.04% of the
-L's area. The notch is
+floorplan of run ``route_eighteenth_pass`` fixed S at 2780.16 um, with the
+cells and macros at 46.04% of the L's area. The notch is
 left for the embedded-flash controller. The block has no shapes in it on any
 layer, and the abstract describes the L with an ``OVERLAP`` shape inside the S by
 S bounding box so that the notch can be used at the top level.
@@ -206,8 +206,8 @@ chains on ``clk_core``, and ``scan_in[7:4]`` and ``scan_out[7:4]`` those on
 ``clk_axi``. In shift both clocks run at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. ``scan_mode`` sends both resets straight from their pins,
 deselects every SRAM and is static. ``scan_en`` opens every clock gate. The
-chains stitched in placement of run ``route_fifth_pass`` hold 2,765 flip-flops
-each on ``clk_core``, and 510 (three chains) or 511 on ``clk_axi``.
+chains stitched in placement of run ``route_eighteenth_pass`` hold 2,780 or
+2,781 flip-flops on ``clk_core``, and 511 or 512 on ``clk_axi``.
 
 Power
 -----

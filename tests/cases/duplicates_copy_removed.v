@@ -82,5 +82,6 @@ module dhanbad_l1d (clk, rst_n, d, q);
   sync_two u_sync_axi_ack (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
   sync_two u_sync_core_down (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
   sync_two u_sync_core_ack (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
+  sync_two u_sync_stale_writes (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
   sync_four u_sync_axi_result (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
 endmodule
