@@ -81,10 +81,13 @@ dict for {name rule} $rules_before {
 }
 
 # antennas
-# The repair reads the detailed routes and adds diodes; every other cell is
-# locked while the legalizer places them. It routes the design globally
-# again, and stopped on congestion without -allow_congestion (GRT-0232, run
-# route_ninth_pass).
+# The repair reads the detailed routes and adds diodes, and the legalizer
+# places them with the other cells free. With every other cell locked, it
+# could not place 4 of 394 diodes on the routes of run route_eighteenth_pass
+# (DPL-0036), and the stage stopped; the design is routed again from no wire
+# below, so a cell that moves costs no wire. The repair routes the design
+# globally again, and stopped on congestion without -allow_congestion
+# (GRT-0232, run route_ninth_pass).
 # A database that an ECO wrote still marks the clock nets dont_touch (below),
 # and the antenna repair then stopped on a clock net (ODB-0373), so the marks
 # go before it.
@@ -95,12 +98,10 @@ foreach net [$block getNets] {
 }
 set violations [check_antennas -report_file $flow_dir/${eco}_antenna_before.rpt]
 puts "eco: $violations nets break the antenna rules before the repair"
-set locked [lock_placed_cells]
 lassign [repair_antennas_in_fences 10 -allow_congestion] diodes joined
 # tie cells keep a free site on either side (see the placement stage)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-unlock_cells $locked
 puts "eco: [remove_stray_diodes] diodes across a fence edge or in a fence of other nets taken out"
 check_placement -verbose
 puts "eco: $diodes antenna diodes, $joined of them joined a fence now"
