@@ -81,13 +81,10 @@ dict for {name rule} $rules_before {
 }
 
 # antennas
-# The repair reads the detailed routes and adds diodes, and the legalizer
-# places them with the other cells free. With every other cell locked, it
-# could not place 4 of 394 diodes on the routes of run route_eighteenth_pass
-# (DPL-0036), and the stage stopped; the design is routed again from no wire
-# below, so a cell that moves costs no wire. The repair routes the design
-# globally again, and stopped on congestion without -allow_congestion
-# (GRT-0232, run route_ninth_pass).
+# The repair reads the detailed routes and adds diodes; every other cell is
+# locked while the legalizer places them. It routes the design globally
+# again, and stopped on congestion without -allow_congestion (GRT-0232, run
+# route_ninth_pass).
 # A database that an ECO wrote still marks the clock nets dont_touch (below),
 # and the antenna repair then stopped on a clock net (ODB-0373), so the marks
 # go before it.
@@ -98,10 +95,27 @@ foreach net [$block getNets] {
 }
 set violations [check_antennas -report_file $flow_dir/${eco}_antenna_before.rpt]
 puts "eco: $violations nets break the antenna rules before the repair"
-lassign [repair_antennas_in_fences 10 -allow_congestion] diodes joined
+# On the routes of run route_eighteenth_pass the repair's own legalizer could
+# not place 4 of 394 diodes deep in core_checker (DPL-0036), because a diode
+# joins the fence only after it. The diodes then join their fences here and
+# the legalizer below places them. The repair's global routing of the nets
+# with new diodes was cut short with it, so those diodes are connected again
+# once incremental global routing has started, which routes their nets anew.
+set locked [lock_placed_cells]
+set antenna_fallback 0
+if {[catch {repair_antennas_in_fences 10 -allow_congestion} result]} {
+  if {![string match *DPL-0036* $result]} {
+    error $result
+  }
+  set antenna_fallback 1
+  set result [join_diodes_to_fences]
+  puts "eco: the repair's legalizer failed (DPL-0036), so its diodes joined their fences first"
+}
+lassign $result diodes joined
 # tie cells keep a free site on either side (see the placement stage)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+unlock_cells $locked
 puts "eco: [remove_stray_diodes] diodes across a fence edge or in a fence of other nets taken out"
 check_placement -verbose
 puts "eco: $diodes antenna diodes, $joined of them joined a fence now"
@@ -128,6 +142,20 @@ foreach net $clock_nets {
 # the new net, and the worst slack went from -1.146 to -1.598 ns once the
 # changed nets were routed.
 global_route -start_incremental
+if {$antenna_fallback} {
+  set reconnected 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [dict exists $before [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm DIODE]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    incr reconnected
+  }
+  puts "eco: $reconnected new diodes connected again for incremental global routing"
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
