@@ -105,14 +105,6 @@ proc repair_antennas_in_fences {margin args} {
     $region setRegionType INCLUSIVE
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $margin {*}$args
-  return [join_diodes_to_fences]
-}
-
-# A diode in a fence joins its group if its net has a pin on a cell of that
-# group, and the fences close. Returns the number of diodes in the design and
-# the number that joined a fence now.
-proc join_diodes_to_fences {} {
-  set block [ord::get_db_block]
   set joined 0
   set diodes 0
   foreach inst [$block getInsts] {

@@ -67,3 +67,43 @@ proc remove_stray_diodes {} {
   }
   return $strays
 }
+
+# A diode in a fence joins its group if its net has a pin on a cell of that
+# group, and the fences close, as at the end of repair_antennas_in_fences
+# (flow/corners.tcl). Returns the number of diodes in the design and the
+# number that joined a fence now.
+proc join_diodes_to_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      continue
+    }
+    incr diodes
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm DIODE] getNet]
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set group [lindex [$region getGroups] 0]
+      foreach box [$region getBoundaries] {
+        if {[$inst getGroup] ne "NULL" || $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getInst] getGroup] eq $group} {
+            $group addInst $inst
+            incr joined
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach region [$block getRegions] {
+    $region setRegionType EXCLUSIVE
+  }
+  return [list $diodes $joined]
+}
