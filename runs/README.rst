@@ -418,3 +418,14 @@ routes after global routing. Hold is the worst of both corners.
      - 0 router violations; sign-off routing, DRC, LVS and parasitics clean
      - 4 antenna nets, 5 slew and 1 capacitance pins at ss, clock-tree slew 15 pins at 0.505 ns, 829,245 um2 of cells
      - route_seventeenth_pass.rst
+   * - ``route_eighteenth_pass``
+     - 70820aa RTL (mended), flow of e4ac6c0 from synthesis; the ECO stage of 977b7ed
+     - detailed routing; the ECO stage stopped (DPL-0036)
+     - -0.905 (global routes, repaired)
+     - +0.401 (global routes)
+     - 
+     - +0.074 (fast, global routes)
+     - 55 edges at 26.77% on the first global route
+     - 15 router violations after the last iteration
+     - 297 antenna nets, 50,573 cells synthesized
+     - route_eighteenth_pass.rst

@@ -1,9 +1,11 @@
 route_eighteenth_pass
 =====================
-The whole flow from synthesis by ``make signoff`` on the RTL of commit
-70820aa, with the flow of commit e4ac6c0, on an empty build folder: the
+The flow from synthesis by ``make signoff`` on the RTL of commit 70820aa,
+with the flow of commit e4ac6c0, on an empty build folder, meant to run the
 chain of run ``route_seventeenth_pass`` (detailed routing, the ECO stage and
-two patch rounds), then GDS, the sign-off command and the own checks.
+two patch rounds), then GDS, the sign-off command and the own checks. It
+reached the end of detailed routing. The ECO stage stopped, and no GDS,
+sign-off or own check has run on the mended RTL.
 Figures are at the slow corner (ss, 1.60 V, 100 C) in mode ``func`` unless a
 line says otherwise.
 
@@ -82,3 +84,51 @@ on clk_core and 511 or 512 on clk_axi.
 
 Stage times on 8 threads: synthesis 1 minute, global placement 24,
 detailed placement 2, the trees 9 and global routing 35.
+
+Detailed routing
+----------------
+The stage took 75 minutes (4,476 s) on 14 threads. The router's violations
+went from 79,357 after iteration 0 and 46,039 after the first to 15 after the
+last (1 in run ``route_ninth_pass``), and 297 nets break the antenna rules.
+
+ECO stage
+---------
+The ECO stage of commit e4ac6c0 stopped after 5 minutes in its antenna
+repair::
+
+  eco: 297 nets break the antenna rules before the repair
+  [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+  [INFO DPL-0035]  ANTENNA_5084
+  [INFO DPL-0035]  ANTENNA_5725
+  ...
+  [ERROR DPL-0036] Detailed placement failed.
+
+The repair's legalizer placed 390 of its 394 diodes. A session outside make
+that repeated the stage up to the repair showed the other 4 deep inside
+core_checker, at (708.86, 1025.44) and (483.0, 900.32) um, on nets that reach
+checker cells (``u_compare_core/u_delay_main``). A diode joins a fence only
+after the repair. Freeing the other cells during the repair (commit 977b7ed)
+gave the same failure on the same 4 diodes.
+
+Commits 90419aa and 8ba72e4 catch that failure: the diodes join
+their fences first, the stage's own legalizer places them, and their nets are
+connected again once incremental global routing has started, so that it
+routes them anew. This form has not run. Moving the new procedure into
+``flow/corners.tcl`` changed the key of every stage from the trees on, and
+make ran the trees and global routing again with the same figures (-0.225
+ns after the trees, -0.905 ns on the global routes). The procedure is now in
+``flow/eco_procs.tcl``, which only the ECO and patch stages read, but the
+build folder's keys have moved, so the next ``make signoff`` runs again from
+the trees. The session ran out of time before the ECO stage could run
+again.
+
+What was not run
+----------------
+The ECO stage, the patch rounds, GDS, the sign-off command and the own
+checks, on the mended RTL. Sign-off figures of the layout stay those of run
+``route_seventeenth_pass`` on the RTL of commit 644a77c. The picture shows
+the first detailed routes of this run (``scripts/layout_picture.py`` on a DEF
+written from its database outside make; KLayout did not find the vias that
+the DEF names, so it draws the wires and cells without them).
+
+.. image:: route_eighteenth_pass.png

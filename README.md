@@ -7,11 +7,16 @@ duplicated and compared two cycles later, and the eight SRAM macros are
 protected by SEC-DED codes. It is implemented as one flat block on sky130hd with
 an L-shaped outline.
 
-The block is not signed off. The RTL is frozen at commit 644a77c
+The block is not signed off. The RTL is frozen at commit 70820aa
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
-report, a review finding or a failing test. The picture is the routed design
-of run `route_seventeenth_pass` (runs/), whose routes pass the sign-off command's
-router, DRC, LVS and parasitics checks.
+report, a review finding or a failing test. That commit mends five defects,
+each shown by a bench test that fails on the RTL before it. The mended RTL has
+been laid out only through detailed routing (run `route_eighteenth_pass`,
+runs/route_eighteenth_pass.rst): its ECO stage stopped, and no GDS, sign-off
+or own check has run on it. Every layout and sign-off figure below is of run
+`route_seventeenth_pass`, on the RTL of commit 644a77c, whose routes pass the
+sign-off command's router, DRC, LVS and parasitics checks; the picture is of
+that run.
 
 ![routed design](runs/route_seventeenth_pass.png)
 
@@ -53,7 +58,10 @@ signoff/pending lists it (`scripts/open_items.py`). On a clean checkout with an
 empty HOME it passed in 31 minutes at commit 2ac52af on 7 cores beside a
 global placement, in 43 minutes at commit b2e620a on 5 cores beside a
 detailed routing and a sign-off job, and in 27 minutes at commit 2984cf5
-beside a sign-off run; most of the time goes to global placement.
+beside a sign-off run; most of the time goes to global placement. At
+commit a2fc31c it passed in 48 minutes with an empty HOME on a clean clone,
+on 4 cores beside a detailed routing; the commits after it change only the
+ECO stage's scripts, which CI does not run, the documents and runs/.
 
 | target | what it does |
 |---|---|
@@ -71,6 +79,11 @@ beside a sign-off run; most of the time goes to global placement.
 
 Each stage keeps a key, the hash of its inputs' content, and runs again only
 when that changes.
+
+Earlier ECO changes that the chain does not use stay in the tree, outside the
+build and CI: runs/route_fourteenth_pass.patch and
+runs/route_fifteenth_pass.patch apply to the flow of commit 18cf754, and
+`make eco2` ran at commit 8946b69 (run `eco_second_round`).
 
 ## Own checks
 
@@ -93,6 +106,19 @@ register clock pins over 150 ps at the typical corner on a database's
 placement parasitics, by driver.
 
 ## State
+
+The mended RTL (commit 70820aa) passes the sign-off command's lock, design,
+bench, coverage and mutants checks (`make bench` at commit c30a72f: all twelve
+runs, 99.86% of lines and 98.36% of branches, 30 of 30 and 19 of 20 mutants)
+and the lockstep fault runs. In run `route_eighteenth_pass` it synthesized to
+50,573 cells, the die side came out at 2.7802 mm (46.04% over the L), placed
+setup was -0.545 ns on clk_core, -0.225 ns after the trees and -0.905 ns on
+the global routes after their repair, and detailed routing ended with 15
+router violations and 297 antenna nets. The ECO stage stopped in its antenna
+repair on 4 diodes that its legalizer could not place inside core_checker
+(DPL-0036); the catch that commits 90419aa and 8ba72e4 add has not run. The
+rows of the table below that name no later run are therefore of the RTL of
+commit 644a77c.
 
 The layout and sign-off figures below come from run `route_seventeenth_pass`:
 the flow of commit 1a5e8ad by `make signoff`, the chain of run
@@ -165,13 +191,17 @@ passed again in run `route_seventeenth_pass`. Placement figures come from run
 Closed:
 - The full RTL at size, with both lockstep pairs, the four crossing FIFOs built
   twice, reset handshakes, clock gates and macro wrappers. The RTL is frozen at
-  644a77c after its last two changes, which the placed timing called for
-  (runs/route_third_pass.rst).
+  70820aa; the specification's RTL freeze section lists each change since
+  the timing changes of 644a77c with the failing test that called for it.
 - Placed timing within 5% of each period at the slow corner: -0.278 ns on
   clk_core and +4.369 ns on clk_axi, with scan flops, clock gates, OCV, the
   aging derates and uncertainty in.
-- The testbench: all twelve runs pass on the RTL, with the throughput and latency
-  goals met. Coverage and mutants pass their bars and run in CI. The one
+- The testbench: all twelve runs pass on the RTL of 70820aa, with the
+  throughput and latency goals met, and with directed tests of a stale
+  address offered through a core reset, a write-back unanswered through a
+  core reset, a write burst cut by a core reset, a tag injection taken by the
+  disable sweep and a load behind a whole-word store over an uncorrectable
+  word, each of which fails on the RTL of 644a77c. Coverage and mutants pass their bars and run in CI. The one
   surviving mutant (`valid[4]` stuck at 1 in the response slot's send
   condition) changes no output, because a slot's ready implies its valid.
 - Both protocol models pass with every fix in place.
@@ -208,6 +238,12 @@ Closed:
   `make signoff`.
 
 Open:
+- The mended RTL of commit 70820aa is not laid out past detailed routing and
+  not signed off (run `route_eighteenth_pass`). `make signoff` must run
+  again from the trees, since the build folder's keys moved
+  (runs/route_eighteenth_pass.rst). On its placed database one tie cell of
+  the checker's reset synchronizer lies one row above core_checker
+  (`check_floorplan.fences`, listed in signoff/pending).
 - Not signed off. The sign-off run of `route_seventeenth_pass` ends `SIGNOFF
   OPEN` with 26 checks passed; open: antenna, slack, electrical. Every miss
   of that run stands in signoff/pending with its figure.
