@@ -101,6 +101,16 @@ puts "eco: $violations nets break the antenna rules before the repair"
 # the legalizer below places them. The repair's global routing of the nets
 # with new diodes was cut short with it, so those diodes are connected again
 # once incremental global routing has started, which routes their nets anew.
+# A failed legalizer leaves every cell that it could move FIRM, so that the
+# legalizer below would not move them (a diode against a tie cell then broke
+# the tie cell's padding, DPL-0011, on the same routes); those cells are
+# made PLACED again.
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    dict set firm [$inst getName] 1
+  }
+}
 set locked [lock_placed_cells]
 set antenna_fallback 0
 if {[catch {repair_antennas_in_fences 10 -allow_congestion} result]} {
@@ -109,7 +119,14 @@ if {[catch {repair_antennas_in_fences 10 -allow_congestion} result]} {
   }
   set antenna_fallback 1
   set result [join_diodes_to_fences]
-  puts "eco: the repair's legalizer failed (DPL-0036), so its diodes joined their fences first"
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![dict exists $firm [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  puts "eco: the repair's legalizer failed (DPL-0036), so its diodes joined their fences first and its $freed firm cells were freed"
 }
 lassign $result diodes joined
 # tie cells keep a free site on either side (see the placement stage)
