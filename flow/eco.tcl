@@ -165,10 +165,15 @@ if {$antenna_fallback} {
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [dict exists $before [$inst getName]]} {
       continue
     }
+    # a clock net is dont_touch by now (above), and then refuses the change
+    # (ODB-0372), so its mark is lifted for it
     set iterm [$inst findITerm DIODE]
     set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $net setDoNotTouch $held
     incr reconnected
   }
   puts "eco: $reconnected new diodes connected again for incremental global routing"
