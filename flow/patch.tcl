@@ -237,8 +237,53 @@ write_def $flow_dir/${patch}_edit.def
 write_db $flow_dir/${patch}_edit.odb
 
 # the routing session
+# On the ECO's routes of run route_nineteenth_pass the router stopped in its
+# first iteration on a pin of an untouched net that had no access point
+# (DRT-1231, a flip-flop's RESET_B). Such a net loses its wire too, joins the
+# touched nets, and the session runs again, at most four times.
 set ::env(PATCH_OUT) $patch
-exec openroad -no_init -exit flow/patch_route.tcl > $flow_dir/${patch}_route.log 2>@1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {exec openroad -no_init -exit flow/patch_route.tcl > $flow_dir/${patch}_route.log 2>@1} result]} {
+    break
+  }
+  set file [open $flow_dir/${patch}_route.log]
+  set blocked {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "patch: the routing session stopped on pin $inst_name/$pin, which is not in the design"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {[lsearch -exact $blocked [$net getName]] < 0} {
+        lappend blocked [$net getName]
+      }
+    }
+  }
+  close $file
+  if {$attempt >= 4 || ![llength $blocked]} {
+    error "patch: routing session $attempt failed: $result"
+  }
+  foreach name $blocked {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {[lsearch -exact $touched $name] < 0} {
+      lappend touched $name
+    }
+  }
+  puts "patch: routing session $attempt stopped on pins without access points (DRT-1231), whose nets lose their wires and are routed too: $blocked"
+  set file [open $flow_dir/${patch}_touched.txt w]
+  foreach name $touched {
+    if {[$block findNet $name] ne "NULL"} {
+      puts $file $name
+    }
+  }
+  close $file
+  write_def $flow_dir/${patch}_edit.def
+  write_db $flow_dir/${patch}_edit.odb
+}
 set file [open $flow_dir/${patch}_route.log]
 foreach line [split [read $file] \n] {
   if {[string match patch* $line]} {

@@ -9,16 +9,12 @@ an L-shaped outline.
 
 The block is not signed off. The RTL is frozen at commit 70820aa
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
-report, a review finding or a failing test. That commit mends five defects,
-each shown by a bench test that fails on the RTL before it. The mended RTL has
-been laid out only through detailed routing (run `route_eighteenth_pass`,
-runs/route_eighteenth_pass.rst): its ECO stage stopped, and no GDS, sign-off
-or own check has run on it. Every layout and sign-off figure below is of run
-`route_seventeenth_pass`, on the RTL of commit 644a77c, whose routes pass the
-sign-off command's router, DRC, LVS and parasitics checks; the picture is of
-that run.
+report, a review finding or a failing test. The layout and sign-off figures
+below are of run `route_nineteenth_pass` (runs/route_nineteenth_pass.rst),
+the layout of that RTL through GDS, the sign-off command and the own checks;
+the picture is of its final database.
 
-![routed design](runs/route_seventeenth_pass.png)
+![routed design](runs/route_nineteenth_pass.png)
 
 ## Documents
 
@@ -54,14 +50,11 @@ placement with its timing reports, the floorplan and scan check
 (`scripts/check_floorplan.tcl`), the SDC check (`scripts/check_sdc.tcl`),
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
-signoff/pending lists it (`scripts/open_items.py`). On a clean checkout with an
-empty HOME it passed in 31 minutes at commit 2ac52af on 7 cores beside a
-global placement, in 43 minutes at commit b2e620a on 5 cores beside a
-detailed routing and a sign-off job, and in 27 minutes at commit 2984cf5
-beside a sign-off run; most of the time goes to global placement. At
-commit a2fc31c it passed in 48 minutes with an empty HOME on a clean clone,
-on 4 cores beside a detailed routing; the commits after it change only the
-ECO stage's scripts, which CI does not run, the documents and runs/.
+signoff/pending lists it (`scripts/open_items.py`). On a clean clone with an empty HOME
+it passed in 40 minutes at commit 2a09903, on 4 cores beside the ECO stage's
+routing; most of the time goes to global placement. The commits after it
+change only the ECO stage's scripts, which CI does not run, the documents
+and runs/.
 
 | target | what it does |
 |---|---|
