@@ -429,3 +429,14 @@ routes after global routing. Hold is the worst of both corners.
      - 15 router violations after the last iteration
      - 297 antenna nets, 50,573 cells synthesized
      - route_eighteenth_pass.rst
+   * - ``route_nineteenth_pass``
+     - 70820aa RTL; stages through detailed routing of ``route_eighteenth_pass``; ECO and patch stages of d85b458
+     - sign-off (``SIGNOFF FAIL``)
+     - -0.489 (sign-off)
+     - +1.790 (sign-off)
+     - -22.63 (208 endpoints, 70 of them clock-gate enables)
+     - +0.076 (ff, sign-off)
+     - as ``route_eighteenth_pass``
+     - 8 router markers; sign-off: 1 open clock net, 1 short with VSS, 2 m4.4a
+     - 5 antenna nets, 2 slew pins at ss, 833,550 um2 of cells
+     - route_nineteenth_pass.rst

@@ -124,6 +124,7 @@ again.
 
 What was not run
 ----------------
+Run ``route_nineteenth_pass`` continues from this run's detailed routes.
 The ECO stage, the patch rounds, GDS, the sign-off command and the own
 checks, on the mended RTL. Sign-off figures of the layout stay those of run
 ``route_seventeenth_pass`` on the RTL of commit 644a77c. The picture shows
