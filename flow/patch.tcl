@@ -204,6 +204,17 @@ puts "patch: [llength $along] touched nets get guides along their old wires"
 
 # the touched nets lose their wires and are routed again in the next session
 set touched [touched_nets $snapshot]
+# A signal net that the input's router markers name in a short with a supply
+# net is touched too: the router, starting from its wire, left a met1 short
+# between VSS and u_core_main/_02289_ through both rounds of run
+# route_nineteenth_pass.
+set shorted [supply_short_nets $flow_dir/${patch_in}_drc.rpt]
+foreach name $shorted {
+  if {[lsearch -exact $touched $name] < 0} {
+    lappend touched $name
+  }
+}
+puts "patch: [llength $shorted] nets in a short with a supply net in the input's router markers are routed again: $shorted"
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

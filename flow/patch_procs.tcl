@@ -896,3 +896,40 @@ proc rewrite_guides {path nets} {
   close $out
   file rename -force $path.new $path
 }
+
+# The signal nets that a router marker file names in a short with VDD or VSS.
+# The file must be there: every stage that writes a database for the patch
+# writes its router's markers beside it.
+proc supply_short_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set type ""
+  set nets {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {$type eq "Short" && [regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set names {}
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+      if {[lsearch -exact $names VDD] < 0 && [lsearch -exact $names VSS] < 0} {
+        continue
+      }
+      foreach name $names {
+        if {$name ni {VDD VSS} && [lsearch -exact $nets $name] < 0} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "patch: net $name of the router markers $report is not in the design"
+          }
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}

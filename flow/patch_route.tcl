@@ -31,9 +31,7 @@ proc patch_setting {name default} {
 }
 set from_def [patch_setting PATCH_FROM_DEF 1]
 set hold_trunk_um [patch_setting PATCH_HOLD_TRUNK_UM 30]
-set hold_free [patch_setting PATCH_HOLD_FREE {clknet_leaf_97_net82 clknet_leaf_160_net82
-  clknet_leaf_19_net81 clknet_3_3_0_net82_regs clknet_leaf_37_net82 clkbal_963_net
-  clknet_4_14__leaf_net82 clknet_leaf_117_net82 clknet_4_10__leaf_net82}]
+set hold_free [patch_setting PATCH_HOLD_FREE {}]
 set fresh_guides [patch_setting PATCH_FRESH_GUIDES 0]
 
 read_corner_views
@@ -102,9 +100,12 @@ if {$hold_mode eq "none"} {
   # um (width and height of their box).
   if {$hold_trunk_um ne ""} {
     set least [expr {$hold_trunk_um * [$block getDbUnitsPerMicron]}]
-    # PATCH_HOLD_FREE names nets that stay free all the same: held, they
-    # stood in the router's markers of an earlier try (11 met1 spacing
-    # markers against the leaf or trunk nets named)
+    # PATCH_HOLD_FREE names nets that stay free all the same, such as held
+    # nets that stood in the router's markers of an earlier try. None by
+    # default: a list of the netlist of run route_seventeenth_pass, kept as
+    # the default, named other nets in the netlist of run
+    # route_nineteenth_pass, and one of them, left free, came out open
+    # (clknet_4_14__leaf_net82 in the second round).
     set free {}
     foreach name $hold_free {
       dict set free $name 1
