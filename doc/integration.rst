@@ -40,13 +40,13 @@ Hand-off views
      - not built yet
 
 The flow runs from synthesis to GDS, and the pin positions are those of the
-final DEF. The block is not signed off, and the RTL of commit 70820aa has
-not yet been laid out to GDS. In the sign-off run of
-``route_seventeenth_pass``, on the RTL of commit 644a77c, setup at the slow corner on extracted parasitics
-misses by 0.528 ns on ``clk_core`` (45 endpoints, TNS -11.46 ns) and passes on
-``clk_axi`` (+1.401 ns) in mode ``func``. Mode ``shift`` passes (+2.910 ns), hold
-passes in both modes at every corner (worst +0.094 ns), and no port budget
-fails. The antenna and electrical checks of that run are also open.
+final DEF. The block is not signed off. In the sign-off run of
+``route_twentieth_pass``, on the RTL of commit 70820aa, setup at the slow
+corner on extracted parasitics misses by 0.489 ns on ``clk_core`` (210
+endpoints, TNS -22.89 ns, clock-gate enables included) and passes on
+``clk_axi`` (+1.790 ns) in mode ``func``. Mode ``shift`` passes (+3.137 ns),
+hold passes in both modes at every corner (worst +0.084 ns), and no port
+budget fails. The antenna and electrical checks of that run are also open.
 
 Outline and pins
 ----------------

@@ -6,11 +6,11 @@ dhanbad_l1d,core_area_um2,7.49686e+06
 dhanbad_l1d,die_area_um2,7.72929e+06
 dhanbad_l1d,excepted_endpoints,4156
 dhanbad_l1d,exceptions,12
-dhanbad_l1d,hold_slack_ns,0.075796
+dhanbad_l1d,hold_slack_ns,0.083954
 dhanbad_l1d,max_delays_ns,13.333
 dhanbad_l1d,period_ns,13.333
-dhanbad_l1d,power_mw,158.023
-dhanbad_l1d,setup_slack_ns,-0.48918
+dhanbad_l1d,power_mw,158.037
+dhanbad_l1d,setup_slack_ns,-0.489331
 dhanbad_l1d,synth_cells,50565
 dhanbad_l1d,timed_endpoints,59010
-dhanbad_l1d,wire_length_um,5.40473e+06
+dhanbad_l1d,wire_length_um,5.40494e+06
