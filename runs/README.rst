@@ -440,3 +440,14 @@ routes after global routing. Hold is the worst of both corners.
      - 8 router markers; sign-off: 1 open clock net, 1 short with VSS, 2 m4.4a
      - 5 antenna nets, 2 slew pins at ss, 833,550 um2 of cells
      - route_nineteenth_pass.rst
+   * - ``route_twentieth_pass``
+     - 70820aa RTL; ECO of ``route_nineteenth_pass``; patch stages of 0afcbb6
+     - sign-off (``SIGNOFF FAIL`` on a stale pending row; ``OPEN`` once it went)
+     - -0.489 (sign-off)
+     - +1.790 (sign-off)
+     - -22.89 (210 endpoints, 68 of them clock-gate enables)
+     - +0.084 (ff, sign-off)
+     - as ``route_eighteenth_pass``
+     - 7 router markers (met1 spacing at held clock nets); sign-off routing, DRC, LVS and parasitics clean
+     - 6 antenna nets, 2 slew pins at ss, clock-tree slew 13 pins at 0.513 ns, clk_core skew 1.031 ns at ss, 833,550 um2 of cells
+     - route_twentieth_pass.rst

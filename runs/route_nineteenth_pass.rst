@@ -160,7 +160,7 @@ drc, lvs, parasitics, electrical; open: antenna, slack.
        ``u_core_main/_02289_`` at (876.53, 1441.60) um
    * - clocks, IR drop, power
      - pass, pass, 158.02 mW
-   * - cell area, wire
+   * - cell area, wire (the command's figures, to five digits)
      - 833,550 um2, 5,404,700 um
 
 Per-clock slacks are read from the command's timing tables
