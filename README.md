@@ -51,10 +51,10 @@ placement with its timing reports, the floorplan and scan check
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean clone with an empty HOME
-it passed in 40 minutes at commit 2a09903, on 4 cores beside the ECO stage's
-routing; most of the time goes to global placement. The commits after it
-change only the ECO stage's scripts, which CI does not run, the documents
-and runs/.
+it passed in 37 minutes at commit 64cb624 on 12 cores, and in 40 minutes at
+commit 2a09903 on 4 cores beside the ECO stage's routing; most of the time
+goes to global placement. The commits after 64cb624 change only the
+documents, runs/ and the reasons in signoff/pending.
 
 | target | what it does |
 |---|---|
@@ -210,8 +210,8 @@ Open:
   netlist only.
 - The cell count is 40% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI takes about 40 minutes on 4 cores, over the 20-minute aim; most of it
-  is global placement.
+- CI takes 37 to 40 minutes, over the 20-minute aim; most of it is global
+  placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session, so each patch round and each routing attempt runs in a session
   of its own (runs/patch_def_trials.rst).
