@@ -26,7 +26,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 patch patch2 final gds check-floorplan \
+.PHONY: FORCE flow-setup synth floorplan pdn global place report-place cts global-route route eco eco2 patch patch2 mend final gds check-floorplan \
 	check-floorplan-bad ci-place early clean-flow
 
 $(FLOW)/setup.key: FORCE
@@ -138,8 +138,19 @@ $(FLOW)/patch2.odb: $(FLOW)/patch2.key
 	$(call RUN,patch2) env PATCH_IN=patch PATCH_OUT=patch2 $(OPENROAD) flow/patch.tcl > $(FLOW)/patch2.log
 	@grep -E '^patch' $(FLOW)/patch2.log | grep -v '^patch: buffered' | tail -40
 
-$(FLOW)/final.key: FORCE | $(FLOW)/patch2.odb
-	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/patch2.key)
+# the mend round on the second round's routes: tie cells into the fences
+# of their loads, and the clock trees' delay cells trimmed or added against
+# the median group arrival, with the touched nets routed again as in the
+# patch rounds (flow/mend.tcl)
+$(FLOW)/mend.key: FORCE | $(FLOW)/patch2.odb
+	$(call key,flow/mend.tcl flow/mend_procs.tcl flow/clock_balance.tcl flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl flow/patch_report.tcl flow/patch_procs.tcl flow/eco_procs.tcl flow/route_opens.py flow/extract.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/patch2.key)
+
+$(FLOW)/mend.odb: $(FLOW)/mend.key
+	$(call RUN,mend) env PATCH_IN=patch2 PATCH_OUT=mend PATCH_EDITS=flow/mend.tcl $(OPENROAD) flow/patch.tcl > $(FLOW)/mend.log
+	@grep -E '^(patch|clock mend|fences)' $(FLOW)/mend.log | tail -40
+
+$(FLOW)/final.key: FORCE | $(FLOW)/mend.odb
+	$(call key,flow/final.tcl $(LIBRARY),,$(FLOW)/mend.key)
 
 $(FLOW)/final.odb: $(FLOW)/final.key
 	$(call RUN,final) $(OPENROAD) flow/final.tcl > $(FLOW)/final.log
@@ -180,6 +191,7 @@ eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
 patch: $(FLOW)/patch.odb
 patch2: $(FLOW)/patch2.odb
+mend: $(FLOW)/mend.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 

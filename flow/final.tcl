@@ -3,7 +3,7 @@ source flow/library.tcl
 set_thread_count $threads
 
 read_design_views
-read_db $flow_dir/patch2.odb
+read_db $flow_dir/mend.odb
 
 global_connect
 check_placement -verbose

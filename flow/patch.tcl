@@ -33,9 +33,10 @@ set_thread_count $threads
 # points back to the database (run patch_held_trial).
 #
 # PATCH_IN and PATCH_OUT name the databases read and written (eco and patch
-# by default); PATCH_THREADS sets the router's threads (14 by default);
-# PATCH_REPAIR=1 adds repair_design and setup and hold repair_timing on the
-# ECO's extracted routes. That repair is off by default: its estimate was
+# by default); PATCH_EDITS a script of other edits (below); PATCH_THREADS
+# sets the router's threads (14 by default); PATCH_REPAIR=1 adds
+# repair_design and setup and hold repair_timing on the ECO's extracted
+# routes. That repair is off by default: its estimate was
 # -0.491 ns, but on the new routes of its 484 touched nets setup came out at
 # -0.640 ns at sign-off, against -0.527 ns on the stage's own extraction
 # without it (262 touched nets; runs/patch_def_trials.rst).
@@ -75,51 +76,59 @@ foreach net [$block getNets] {
 # nets that the edits make are estimated on their global routes
 global_route -start_incremental
 
-# antennas
-set violations [check_antennas -report_file $flow_dir/${patch}_antenna_before.rpt]
-puts "patch: $violations nets break the antenna rules before the patch"
-lassign [read_antenna_report $flow_dir/${patch}_antenna_before.rpt] wanted left
-puts "patch: [dict size $wanted] gate pins get diodes, [llength $left] pin and layer pairs need more"
-lassign [add_antenna_diodes $wanted ANTENNA_patch] added diode_nets
-puts "patch: $added diodes on [llength $diode_nets] nets"
-foreach item $left {
-  puts "patch: buffered [join $item { }]"
-}
-puts "patch: [buffer_antenna_pins $left sky130_fd_sc_hd__buf_8] buffers put at pins that diodes cannot mend"
-
-# nets over the transition limit (with a tenth of margin; the SRAM address
-# and write-mask pins, whose views' 0.04 ns the sign-off holds at the SDC's
-# 1 ns, count only over that) and SRAM outputs over their capacitance limit
-set slow_pins {}
-dict for {pin slew} [slow_violators max_slew] {
-  if {$slew > 0.9} {
-    lappend slow_pins $pin
+# PATCH_EDITS names a script whose edits replace the antenna, slew and
+# clock-buffer edits below, for a round that mends something else on the same
+# routes (flow/mend.tcl); it runs in this session, with the snapshot taken.
+set edits [expr {[info exists ::env(PATCH_EDITS)] ? $::env(PATCH_EDITS) : ""}]
+if {$edits ne ""} {
+  source $edits
+} else {
+  # antennas
+  set violations [check_antennas -report_file $flow_dir/${patch}_antenna_before.rpt]
+  puts "patch: $violations nets break the antenna rules before the patch"
+  lassign [read_antenna_report $flow_dir/${patch}_antenna_before.rpt] wanted left
+  puts "patch: [dict size $wanted] gate pins get diodes, [llength $left] pin and layer pairs need more"
+  lassign [add_antenna_diodes $wanted ANTENNA_patch] added diode_nets
+  puts "patch: $added diodes on [llength $diode_nets] nets"
+  foreach item $left {
+    puts "patch: buffered [join $item { }]"
   }
-}
-set loaded_pins [dict keys [slow_violators max_capacitance]]
-set drivers [buffer_drivers [concat $slow_pins $loaded_pins] sky130_fd_sc_hd__buf_8]
-puts "patch: [llength $slow_pins] pins over 0.9 ns and [llength $loaded_pins] over their capacitance limit; buffers after [llength $drivers] drivers: $drivers"
+  puts "patch: [buffer_antenna_pins $left sky130_fd_sc_hd__buf_8] buffers put at pins that diodes cannot mend"
 
-# Clock buffers near the clock-slew limit
-# The own check allows 0.5 ns at every clock pin at the slow corner: in run
-# route_twelfth_pass 14 pins behind clkhang_8 came out at 0.523 ns. The
-# buffers whose loads see more than PATCH_CLOCK_LIMIT (0.47 ns by default)
-# on these routes are made stronger, each with a clkbuf_1 ahead to keep its
-# edge (see strengthen_clock_drivers). In the ECO stage of run
-# route_fourteenth_pass, at 0.40 ns, this cleared the hang buffers' pins,
-# but that stage routed the whole design again after it, and 15 pins on the
-# net of a clkbuf_16 came out over 0.5 ns; here only the nets of the changed
-# buffers are routed again.
-set clock_limit [expr {[info exists ::env(PATCH_CLOCK_LIMIT)] ? $::env(PATCH_CLOCK_LIMIT) : 0.47}]
-set strengthened [strengthen_clock_drivers $clock_limit 0.05]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach name $strengthened {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_1"} {
-    [[$inst findITerm X] getNet] setNonDefaultRule $trunk_rule
+  # nets over the transition limit (with a tenth of margin; the SRAM address
+  # and write-mask pins, whose views' 0.04 ns the sign-off holds at the SDC's
+  # 1 ns, count only over that) and SRAM outputs over their capacitance limit
+  set slow_pins {}
+  dict for {pin slew} [slow_violators max_slew] {
+    if {$slew > 0.9} {
+      lappend slow_pins $pin
+    }
   }
+  set loaded_pins [dict keys [slow_violators max_capacitance]]
+  set drivers [buffer_drivers [concat $slow_pins $loaded_pins] sky130_fd_sc_hd__buf_8]
+  puts "patch: [llength $slow_pins] pins over 0.9 ns and [llength $loaded_pins] over their capacitance limit; buffers after [llength $drivers] drivers: $drivers"
+
+  # Clock buffers near the clock-slew limit
+  # The own check allows 0.5 ns at every clock pin at the slow corner: in run
+  # route_twelfth_pass 14 pins behind clkhang_8 came out at 0.523 ns. The
+  # buffers whose loads see more than PATCH_CLOCK_LIMIT (0.47 ns by default)
+  # on these routes are made stronger, each with a clkbuf_1 ahead to keep its
+  # edge (see strengthen_clock_drivers). In the ECO stage of run
+  # route_fourteenth_pass, at 0.40 ns, this cleared the hang buffers' pins,
+  # but that stage routed the whole design again after it, and 15 pins on the
+  # net of a clkbuf_16 came out over 0.5 ns; here only the nets of the changed
+  # buffers are routed again.
+  set clock_limit [expr {[info exists ::env(PATCH_CLOCK_LIMIT)] ? $::env(PATCH_CLOCK_LIMIT) : 0.47}]
+  set strengthened [strengthen_clock_drivers $clock_limit 0.05]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  foreach name $strengthened {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_1"} {
+      [[$inst findITerm X] getNet] setNonDefaultRule $trunk_rule
+    }
+  }
+  puts "patch: [llength $strengthened] clock buffers resized or added: $strengthened"
 }
-puts "patch: [llength $strengthened] clock buffers resized or added: $strengthened"
 
 # The clock trees stay as built otherwise (see the ECO stage).
 lassign [clock_network {clk_core clk_axi}] trunks leaves
