@@ -63,7 +63,7 @@ $(FLOW)/global.odb: $(FLOW)/global.key
 	$(call RUN,global) $(OPENROAD) flow/global_place.tcl > $(FLOW)/global.log
 
 $(FLOW)/place.key: FORCE | $(FLOW)/global.odb
-	$(call key,flow/place.tcl $(LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/global.key)
+	$(call key,flow/place.tcl flow/mend_procs.tcl $(LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/global.key)
 
 $(FLOW)/place.odb: $(FLOW)/place.key
 	$(call RUN,place) $(OPENROAD) flow/place.tcl > $(FLOW)/place.log
@@ -83,7 +83,7 @@ $(FLOW)/reports/place/done: $(FLOW)/report_place.key
 LATE_LIBRARY := $(LIBRARY) flow/corners.tcl
 
 $(FLOW)/cts.key: FORCE | $(FLOW)/place.odb
-	$(call key,flow/cts.tcl flow/clock_balance.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/place.key)
+	$(call key,flow/cts.tcl flow/clock_balance.tcl flow/mend_procs.tcl $(LATE_LIBRARY) $(FUNC_CONSTRAINTS),,$(FLOW)/place.key)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.key
 	$(call RUN,cts) $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log

@@ -275,7 +275,14 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
 
 # skew balancing
+# A tree buffer that drives sinks and other tree cells would pass the delay
+# cells of its sinks on to every group below it (flow/mend_procs.tcl), so its
+# sinks first move to the nearest leaf below it.
 source flow/clock_balance.tcl
+source flow/mend_procs.tcl
+foreach port {clk_core clk_axi} {
+  puts "cts: [llength [unmix_clock_drivers $port]] sinks moved off drivers of other tree cells on $port"
+}
 balance_clock_skew 4 0.12
 write_db $flow_dir/cts_tree.odb
 

@@ -1,5 +1,7 @@
-# Procedures of the clock-skew and fence mend (flow/mend.tcl). They need
-# flow/library.tcl, flow/corners.tcl and flow/clock_balance.tcl.
+# Procedures of the clock-skew and fence mend, shared by the placement stage
+# (tie cells), the tree stage (drivers of sinks and tree cells) and the mend
+# round (flow/mend.tcl). They need flow/library.tcl and flow/scan.tcl, and the
+# clock procedures flow/corners.tcl and flow/clock_balance.tcl.
 
 # Tie cells in the fence of the cells that they serve
 # A tie cell joins no fence group when repair puts it beside its load, and

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/library.tcl
 source flow/scan.tcl
+source flow/mend_procs.tcl
 set_thread_count $threads
 
 read_design_views
@@ -122,6 +123,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 global_connect
 write_db $flow_dir/place_repaired.odb
+# Tie repair puts each tie cell beside its load, but in no fence group, so
+# one of the checker's reset synchronizer came to lie a row above
+# core_checker (run route_eighteenth_pass). A tie cell joins the fence of
+# its loads (flow/mend_procs.tcl).
+join_tie_cells_to_fences
 join_fences
 
 # A tie cell abutting some cells breaks npc.2 (7 markers in run
