@@ -41,9 +41,9 @@ Hand-off views
 
 The flow runs from synthesis to GDS, and the pin positions are those of the
 final DEF. The block is not signed off. In the sign-off run of
-``route_twentieth_pass``, on the RTL of commit 70820aa, setup at the slow
-corner on extracted parasitics misses by 0.489 ns on ``clk_core`` (210
-endpoints, TNS -22.89 ns, clock-gate enables included) and passes on
+``route_twenty_first_pass``, on the RTL of commit 70820aa, setup at the slow
+corner on extracted parasitics misses by 0.489 ns on ``clk_core`` (94
+endpoints, TNS -12.88 ns, clock-gate enables included) and passes on
 ``clk_axi`` (+1.790 ns) in mode ``func``. Mode ``shift`` passes (+3.137 ns),
 hold passes in both modes at every corner (worst +0.084 ns), and no port
 budget fails. The antenna and electrical checks of that run are also open.
@@ -102,7 +102,9 @@ Clocks
 The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The uncertainties hold the jitter of the incoming clocks.
 Each clock drives its own tree from its pin, with skew within a domain of at
-most 0.6 ns. The SRAM macros are clocked by ``clk_core``.
+most 0.6 ns (0.328 ns on ``clk_core`` and 0.212 ns on ``clk_axi`` at the slow
+corner in run ``route_twenty_first_pass``). The SRAM macros are clocked by
+``clk_core``.
 
 Resets
 ------

@@ -451,3 +451,25 @@ routes after global routing. Hold is the worst of both corners.
      - 7 router markers (met1 spacing at held clock nets); sign-off routing, DRC, LVS and parasitics clean
      - 6 antenna nets, 2 slew pins at ss, clock-tree slew 13 pins at 0.513 ns, clk_core skew 1.031 ns at ss, 833,550 um2 of cells
      - route_twentieth_pass.rst
+   * - ``route_twenty_first_pass``
+     - 70820aa RTL; patch rounds of ``route_twentieth_pass``; mend round of db74f03
+     - sign-off (``SIGNOFF OPEN``)
+     - -0.489 (sign-off)
+     - +1.790 (sign-off)
+     - -12.88 (94 endpoints, 25 of them clock-gate enables)
+     - +0.084 (ff, sign-off)
+     - as ``route_eighteenth_pass``
+     - 7 router markers (met1 spacing at held clock nets); sign-off routing, DRC, LVS and parasitics clean
+     - 6 antenna nets, 2 slew pins at ss, clock-tree slew 13 pins at 0.513 ns, clk_core skew 0.328 ns at ss, 833,530 um2 of cells
+     - route_twenty_first_pass.rst
+   * - tie cells and tree drivers mended at their stages
+     - 4187c31, from the global placement of ``route_eighteenth_pass``
+     - global routing
+     - -0.974 (global routes; -0.080 after the tree)
+     - +0.401 (global routes)
+     - 
+     - +0.058 (fast, global routes)
+     - 65 edges on the first global route
+     - 
+     - clk_core skew 0.299 ns at ss after the tree (placement parasitics); check_floorplan passes
+     - route_twenty_first_pass.rst

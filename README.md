@@ -10,11 +10,11 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 70820aa
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The layout and sign-off figures
-below are of run `route_twentieth_pass` (runs/route_twentieth_pass.rst),
+below are of run `route_twenty_first_pass` (runs/route_twenty_first_pass.rst),
 the layout of that RTL through GDS, the sign-off command and the own checks;
 the picture is of its final database.
 
-![routed design](runs/route_twentieth_pass.png)
+![routed design](runs/route_twenty_first_pass.png)
 
 ## Documents
 
@@ -63,7 +63,8 @@ documents, runs/ and the reasons in signoff/pending.
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the saved database of the one before |
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire |
 | `make patch` | the patch on the ECO's routes: antenna diodes, buffers at pins that diodes cannot mend and after drivers over the slew or capacitance limit, the hang clock buffers over 0.47 ns made clkbuf_8 with a clkbuf_1 ahead; then the touched nets routed again in a session read from a DEF with the long trunk nets held, and the routes spliced into the edit database (runs/patch_def_trials.rst) |
-| `make patch2` | a second round of the patch on the first round's routes, in sessions of its own; `final` reads its database |
+| `make patch2` | a second round of the patch on the first round's routes, in sessions of its own |
+| `make mend` | the mend round on the second round's routes (flow/mend.tcl): tie cells into the fence of their loads, sinks moved off tree drivers that also drive other tree cells, clock delay cells trimmed or added against the median group arrival, hold repair, and the touched nets routed again as in the patch; `final` reads its database |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -100,12 +101,22 @@ placement parasitics, by driver.
 
 ## State
 
-The figures below are of run `route_twentieth_pass`
-(runs/route_twentieth_pass.rst): `make signoff` at commit 0afcbb6 on the RTL
-of commit 70820aa. Its stages through detailed routing are those of run
-`route_eighteenth_pass` (flow of commit e4ac6c0) and its ECO stage that of
-run `route_nineteenth_pass` (commit c88100c), all with the same keys. Bench
+The figures below are of run `route_twenty_first_pass`
+(runs/route_twenty_first_pass.rst): `make signoff` at commit db74f03 on the
+RTL of commit 70820aa. Its stages through detailed routing are those of run
+`route_eighteenth_pass` (flow of commit e4ac6c0), its ECO stage that of run
+`route_nineteenth_pass` (commit c88100c), all with the same keys; its patch
+rounds wrote the same routes as in run `route_twentieth_pass`, and its mend
+round mends the clock skew and the checker tie cell on those routes. Bench
 figures are of `make bench` at commit c30a72f and of the sign-off run.
+
+From commit 4187c31 on, the placement and tree stages make those two mends
+themselves, so a `make signoff` from an empty build lays out anew. That flow
+has run through global routing only (runs/route_twenty_first_pass.rst):
+check_floorplan passes on its placement, and its tree stage has 0.299 ns of
+clk_core skew at ss on placement parasitics. The mend round stays in the
+chain and changes a new layout only where a clock group lies over 0.2 ns from
+the median.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -123,24 +134,24 @@ figures are of `make bench` at commit c30a72f and of the sign-off run.
 | hold after the trees, fast | at least 0 | +0.035 ns clk_core, +0.052 ns clk_axi | clock-tree stage |
 | setup on the global routes, slow | at least 0 | -0.905 ns clk_core, +0.401 ns clk_axi, after two repair rounds | global-route stage |
 | global-route overflow | none | 55 gcell edges at 26.77% on the first route; the incremental rounds print no table | global-route stage |
-| setup after the ECO and patch stages, own extraction | at least 0 | -0.488 ns after the ECO, -0.489 ns after the second patch round | ECO and patch stages |
-| detailed routing | no violation | 7 router markers after each patch round, met1 spacing between a held clock net and a neighbour, which the sign-off command's router check does not report | patch stages |
-| sign-off setup, slow, extracted | at least 0 | -0.489 ns clk_core (210 of 27,987 endpoints, TNS -22.89 ns, 68 of them clock-gate enables at down to -0.308 ns), +1.790 ns clk_axi, func; shift passes (+3.137 ns) | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.631 and +3.783 ns | sign-off `slack` |
+| setup after the ECO, patch and mend stages, own extraction | at least 0 | -0.488 ns after the ECO, -0.489 ns after the second patch round and after the mend | ECO, patch and mend stages |
+| detailed routing | no violation | 7 router markers after each patch round and the mend, met1 spacing between a held clock net and a neighbour, which the sign-off command's router check does not report | patch and mend stages |
+| sign-off setup, slow, extracted | at least 0 | -0.489 ns clk_core (94 of 27,987 endpoints, TNS -12.88 ns, 25 of them clock-gate enables at down to -0.163 ns), +1.790 ns clk_axi, func; shift passes (+3.137 ns) | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.565 and +3.719 ns | sign-off `slack` |
 | sign-off hold, extracted | at least 0 | pass in both modes: +0.328, +0.171 and +0.084 ns at ss, tt and ff | sign-off `slack` |
 | slew and capacitance | 1 ns, Liberty limits | 2 SRAM input pins over 1 ns at ss (worst 1.095 ns at `u_data_w1_even.u_macro/din0[28]`); capacitance passes | sign-off `electrical` |
 | clock slew at the typical corner | 150 ps | pass | sign-off `clocks` |
 | port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | clk_core 1.031 ns at ss, from the SRAM clock pin `u_data_w0_odd.u_macro/clk1` to `u_core_check/u_miss_buffer.victim_tag[15]`, 0.410 ns at ff; clk_axi passes (0.212 ns) | `check_clock_skew` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.328 ns at ss and 0.140 ns at ff, clk_axi 0.212 and 0.081 ns, in both modes | `check_clock_skew` |
 | clock-tree slew, extracted | at most 0.5 ns | 13 clk_core pins over at ss in both modes (worst 0.513 ns at `clkbuf_leaf_75_net82/A`); clk_axi passes (0.431 ns); ff passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 4,018 of the 4,024 trunk nets fail, 3,482 of them with no met3 or met4 wire, 110 segments narrower than the rule; every trunk has the rule | `check_trunks` |
+| trunks on met3 and met4, double rule | every trunk | 4,018 of the 4,024 trunk nets fail, 3,481 of them with no met3 or met4 wire, 113 segments narrower than the rule; every trunk has the rule | `check_trunks` |
 | antennas after routing | none | 6 nets (worst ratio 5,852.77 against 400 on met2 at `_980_/A`) | sign-off `antenna` |
 | router check, open nets | no marker, none | pass: no marker, no open net, every net's parasitics whole | sign-off `routing`, `parasitics` |
 | DRC | no marker | pass, 0 markers; the command does not check density | sign-off `drc` |
 | LVS | clean | pass, SRAMs as black boxes | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 and the lower vias pass (met4 71%); via4 up to 201% on 16 VDD and 14 VSS segments near (2027, 300) um | `check_current_density` |
 | IR drop | 2% | pass | sign-off `ir` |
-| power | | 158.04 mW, workload at the typical corner | sign-off `power` |
+| power | | 158.03 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 chains of 2,780 or 2,781 on clk_core, 4 of 511 or 512 on clk_axi | placement |
@@ -160,25 +171,27 @@ Closed:
 - Hold at sign-off, in both modes at every corner.
 - Routing of the mended RTL: the sign-off command's router check finds no
   marker and no open net, DRC no marker (density not checked), and LVS is
-  clean with the SRAMs as black boxes (run `route_twentieth_pass`).
+  clean with the SRAMs as black boxes (run `route_twenty_first_pass`).
+- Clock skew within each domain at sign-off: clk_core 0.328 ns and clk_axi
+  0.212 ns at ss (run `route_twenty_first_pass`).
+- Fences at placement: every checker cell, tie cells included, lies in its
+  fence (`check_floorplan` in CI, from commit 4187c31).
 - Scan: eight chains stitched by location, balanced within each domain, none
   across domains.
 - `make signoff` runs every check in both modes and the own scripts, each
   with a bad input that it rejects.
 
 Open:
-- Not signed off. The sign-off run of `route_twentieth_pass` ended
-  `SIGNOFF FAIL` with 25 checks passed: electrical failed only on a pending
-  row of capacitance that no pin fails any more. With that row taken out,
-  `signoff run --only electrical,slack,antenna` on the same build gives
-  `OPEN` for all three (runs/route_twentieth_pass.rst). Every miss stands in
-  signoff/pending with its figure. Of the own checks, scan shift, the X
-  check and the SDC check pass; the others fail (below).
+- Not signed off. The sign-off run of `route_twenty_first_pass` ended
+  `SIGNOFF OPEN` with 26 checks passed; antenna, electrical and slack are
+  open, each on its row in signoff/pending with its figure. Of the own
+  checks, scan shift, the X check, the SDC check and the clock skew check
+  pass; the others fail (below).
 - Setup: -0.489 ns on clk_core at the slow corner on extracted parasitics
-  (142 register endpoints, worst from
+  (69 register endpoints, worst from
   `u_core_main/u_lookup.d_tag_syndrome[0][3]` into
-  `u_core_main/core_req_ready`, and 68 clock-gate enables of
-  `u_core_check/u_miss_buffer`, worst -0.308 ns); placement already missed
+  `u_core_main/core_req_ready`, and 25 clock-gate enables, worst
+  -0.163 ns); placement already missed
   by 0.545 ns with ideal clocks. The ECO stage's repair reached +0.055 ns
   on its estimate and -0.488 ns on its new routes.
 - Slew: 2 SRAM data inputs over 1 ns at the slow corner (1.095 ns and 1 ns),
@@ -193,16 +206,17 @@ Open:
   0.513 ns). The patch stage's own extraction gives 0.513 ns on
   `clknet_4_15__leaf_net82`, whose clkbuf_16 driver it cannot make
   stronger; that the 13 pins are that net's loads was not checked.
-  clk_core skew 1.031 ns at ss against 0.6 ns, between an SRAM clock pin
-  and a register of the checker, not yet traced to the tree stage.
 - Trunks: the detailed router does not hold the clock nets to met3 and met4
   (4,018 of 4,024 trunk nets fail `check_trunks`); most of them are short
   nets between a delay cell or gate copy and the cell beside it.
 - Grid current density: via4 carries up to 201% of its derated limit near
   (2027, 300) um.
-- Fences: one tie cell of the checker's reset synchronizer lies one row
-  above core_checker, and 103 cells in core_checker and 284 in axi_checker
-  are not checker cells (`check_floorplan`, both listed).
+- Fences on the final database: 103 antenna diodes in core_checker and 284
+  in axi_checker are on nets that reach no checker cell, 9 of them on nets
+  of main-copy cells (`check_floorplan` on the final database, listed).
+- The placement and tree stages of commit 4187c31, which make the skew and
+  fence mends themselves, have run through global routing only, with setup
+  at -0.974 ns there (-0.905 ns in run `route_eighteenth_pass`).
 - Global-route overflow: 55 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
   congestion table.
