@@ -51,10 +51,8 @@ placement with its timing reports, the floorplan and scan check
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean clone with an empty HOME
-it passed in 37 minutes at commit 64cb624 on 12 cores, and in 40 minutes at
-commit 2a09903 on 4 cores beside the ECO stage's routing; most of the time
-goes to global placement. The commits after 64cb624 change only the
-documents, runs/ and the reasons in signoff/pending.
+it passed in 26 minutes at commit 870f9fc on 12 cores; most of the time
+goes to global placement.
 
 | target | what it does |
 |---|---|
@@ -224,7 +222,7 @@ Open:
   netlist only.
 - The cell count is 40% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI takes 37 to 40 minutes, over the 20-minute aim; most of it is global
+- CI takes 26 minutes, over the 20-minute aim; most of it is global
   placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session, so each patch round and each routing attempt runs in a session
