@@ -4,7 +4,8 @@
 # PATCH_EDITS names it, so that the round's touched nets are routed again as
 # in the patch rounds. It mends two misses of run route_twentieth_pass at
 # their cause, which the placement and tree stages of that run left in the
-# database (the procedures are in flow/mend_procs.tcl):
+# database (the procedures are in flow/mend_procs.tcl), and it buffers the
+# SRAM outputs near their capacitance limit (below; flow/patch_procs.tcl):
 #
 # - a tie cell of core_checker lay one row above its fence: every tie cell
 #   whose loads belong to one fence joins it and is moved inside;
@@ -39,6 +40,18 @@ calibrate_balance_cells
 foreach port {clk_core clk_axi} {
   mend_clock_skew $port $mend_window
 }
+
+# SRAM read-data outputs near their capacitance limit
+# The patch rounds buffer the SRAM outputs that are over their limit on the
+# routes before them, but each round, this one too, routes its touched nets
+# again, and the router may move the wires of other nets. This round, the
+# last, puts a buf_8 after every SRAM output whose load at the slow corner is
+# over MEND_CAP_SHARE (0.9 by default) of its limit on the routes that it
+# reads, so that the new routes keep a margin under it.
+set mend_cap_share [expr {[info exists ::env(MEND_CAP_SHARE)] ? $::env(MEND_CAP_SHARE) : 0.9}]
+set loaded_pins [sram_outputs_near_capacitance_limit $mend_cap_share]
+set drivers [buffer_drivers $loaded_pins sky130_fd_sc_hd__buf_8]
+puts "capacitance mend: buffers after [llength $drivers] drivers: $drivers"
 
 # Hold on the changed clock
 # A group brought earlier launches its paths earlier: on the paths from the

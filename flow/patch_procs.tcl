@@ -543,6 +543,59 @@ proc slow_violators {check} {
   return $pins
 }
 
+# SRAM read-data outputs near their capacitance limit
+# The load of each connected SRAM output at the slow corner, from
+# report_check_types on the output's own net, against its limit. Returns the
+# pins whose load is over the share (0 to 1) of their limit. An output whose
+# line is missing from the report, or does not parse, stops the stage.
+proc sram_outputs_near_capacitance_limit {share} {
+  set block [ord::get_db_block]
+  set near {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set sta_pin [sta::find_pin $pin_name]
+      if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        error "mend: no timing pin $pin_name"
+      }
+      utl::redirectStringBegin
+      report_check_types -max_capacitance -scenes slow -digits 6 -net [$sta_pin net]
+      set text [utl::redirectStringEnd]
+      set found 0
+      foreach line [split $text \n] {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[lindex $fields 0] ne $pin_name} {
+          continue
+        }
+        if {![regexp {^\s*\S+\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\((MET|VIOLATED)\)} $line -> limit value slack]} {
+          error "mend: unparsed capacitance line: $line"
+        }
+        set found 1
+        incr count
+        if {$value > $share * $limit} {
+          dict set near $pin_name [list $value $limit]
+        }
+      }
+      if {!$found} {
+        error "mend: no capacitance check of $pin_name in: $text"
+      }
+    }
+  }
+  puts "capacitance mend: $count SRAM outputs read, [dict size $near] over [expr {round($share * 100)}]% of their limit"
+  dict for {pin figures} $near {
+    lassign $figures value limit
+    puts "capacitance mend: $pin [format %.2f [expr {$value * 1e3}]] fF of [format %.2f [expr {$limit * 1e3}]]"
+  }
+  return [dict keys $near]
+}
+
 # Buffers after the drivers of nets that break a limit
 # The repairs above work on their own estimate of each net, and left 22 pins
 # over the SDC's 1 ns transition (3 nets of the core checker) and 7 SRAM
