@@ -473,3 +473,14 @@ routes after global routing. Hold is the worst of both corners.
      - 
      - clk_core skew 0.299 ns at ss after the tree (placement parasitics); check_floorplan passes
      - route_twenty_first_pass.rst
+   * - ``route_twenty_second_pass``
+     - 70820aa RTL; flow of 4187c31 through the patch rounds; mend round of 742584c
+     - sign-off (``SIGNOFF OPEN``)
+     - -0.533 (sign-off)
+     - +0.669 (sign-off)
+     - -8.60 (71 endpoints, 32 of them clock-gate enables)
+     - +0.084 (ff, sign-off)
+     - 65 edges on the first global route
+     - 10 router markers (met1 spacing at held clock nets); sign-off routing, DRC, LVS and parasitics clean
+     - 4 antenna nets, 2 slew pins at ss, capacitance passes, clock-tree slew 13 pins at 0.518 ns, clk_core skew 0.356 ns at ss, 832,413 um2 of cells
+     - route_twenty_second_pass.rst

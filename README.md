@@ -10,11 +10,11 @@ an L-shaped outline.
 The block is not signed off. The RTL is frozen at commit 70820aa
 (doc/specification.rst, RTL freeze): a later RTL change needs a reason from a
 report, a review finding or a failing test. The layout and sign-off figures
-below are of run `route_twenty_first_pass` (runs/route_twenty_first_pass.rst),
+below are of run `route_twenty_second_pass` (runs/route_twenty_second_pass.rst),
 the layout of that RTL through GDS, the sign-off command and the own checks;
 the picture is of its final database.
 
-![routed design](runs/route_twenty_first_pass.png)
+![routed design](runs/route_twenty_second_pass.png)
 
 ## Documents
 
@@ -51,7 +51,7 @@ placement with its timing reports, the floorplan and scan check
 `signoff run --early` on the placed database, and the bad inputs that the own
 checks must reject. A failed item of the project's own checks passes only while
 signoff/pending lists it (`scripts/open_items.py`). On a clean clone with an empty HOME
-it passed in 26 minutes at commit 870f9fc on 12 cores; most of the time
+it passed in 29 minutes at commit 742584c on 7 cores; most of the time
 goes to global placement.
 
 | target | what it does |
@@ -62,7 +62,7 @@ goes to global placement.
 | `make eco` | antenna diodes on the detailed routes, slew, setup and hold repair on their extraction with the kit's rules, and global and detailed routing of the whole design again from no wire |
 | `make patch` | the patch on the ECO's routes: antenna diodes, buffers at pins that diodes cannot mend and after drivers over the slew or capacitance limit, the hang clock buffers over 0.47 ns made clkbuf_8 with a clkbuf_1 ahead; then the touched nets routed again in a session read from a DEF with the long trunk nets held, and the routes spliced into the edit database (runs/patch_def_trials.rst) |
 | `make patch2` | a second round of the patch on the first round's routes, in sessions of its own |
-| `make mend` | the mend round on the second round's routes (flow/mend.tcl): tie cells into the fence of their loads, sinks moved off tree drivers that also drive other tree cells, clock delay cells trimmed or added against the median group arrival, hold repair, and the touched nets routed again as in the patch; `final` reads its database |
+| `make mend` | the mend round on the second round's routes (flow/mend.tcl): tie cells into the fence of their loads, sinks moved off tree drivers that also drive other tree cells, clock delay cells trimmed or added against the median group arrival, a buf_8 after each SRAM output over 90% of its capacitance limit, hold repair, and the touched nets routed again as in the patch; `final` reads its database |
 | `make eco2` | a second ECO round on the first round's database; not read by `final` (it lost setup in run `eco_second_round`) |
 | `make signoff` | the whole flow to GDS, then every sign-off check in both modes and the own checks |
 | `make report-place` | setup, hold and stage-C reports of the placed design in both modes |
@@ -99,22 +99,17 @@ placement parasitics, by driver.
 
 ## State
 
-The figures below are of run `route_twenty_first_pass`
-(runs/route_twenty_first_pass.rst): `make signoff` at commit db74f03 on the
-RTL of commit 70820aa. Its stages through detailed routing are those of run
-`route_eighteenth_pass` (flow of commit e4ac6c0), its ECO stage that of run
-`route_nineteenth_pass` (commit c88100c), all with the same keys; its patch
-rounds wrote the same routes as in run `route_twentieth_pass`, and its mend
-round mends the clock skew and the checker tie cell on those routes. Bench
-figures are of `make bench` at commit c30a72f and of the sign-off run.
+The figures below are of run `route_twenty_second_pass`
+(runs/route_twenty_second_pass.rst): `make signoff` at commit 742584c on the
+RTL of commit 70820aa, from an empty build folder, the first layout of the
+placement and tree stages of commit 4187c31 through sign-off. Bench figures
+are of `make bench` at commit c30a72f and of the sign-off run.
 
-From commit 4187c31 on, the placement and tree stages make those two mends
-themselves, so a `make signoff` from an empty build lays out anew. That flow
-has run through global routing only (runs/route_twenty_first_pass.rst):
-check_floorplan passes on its placement, and its tree stage has 0.299 ns of
-clk_core skew at ss on placement parasitics. The mend round stays in the
-chain and changes a new layout only where a clock group lies over 0.2 ns from
-the median.
+From commit 742584c on, the mend round, the last to route, puts a buf_8
+after every SRAM output whose load is over 90% of its capacitance limit on
+the routes that it reads: on those of this run, 10 outputs from 25.01 to
+28.02 fF, `u_tag_w1.u_macro/dout0[23]` among them, which a clean run of
+58b4122 left over its limit at sign-off.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -128,28 +123,28 @@ the median.
 | setup, clk_core, slow, placed, ideal clocks | within 5% of 13.333 ns | -0.545 ns (4.1%), TNS -2.12 ns | placement |
 | setup, clk_axi, slow, placed, ideal clocks | at least 0 | +4.084 ns | placement |
 | stage C, placed | at least 0 | +0.266 ns | placement |
-| setup after the trees, slow | at least 0 | -0.225 ns clk_core, +1.639 ns clk_axi | clock-tree stage |
+| setup after the trees, slow | at least 0 | -0.080 ns clk_core, +1.639 ns clk_axi | clock-tree stage |
 | hold after the trees, fast | at least 0 | +0.035 ns clk_core, +0.052 ns clk_axi | clock-tree stage |
-| setup on the global routes, slow | at least 0 | -0.905 ns clk_core, +0.401 ns clk_axi, after two repair rounds | global-route stage |
-| global-route overflow | none | 55 gcell edges at 26.77% on the first route; the incremental rounds print no table | global-route stage |
-| setup after the ECO, patch and mend stages, own extraction | at least 0 | -0.488 ns after the ECO, -0.489 ns after the second patch round and after the mend | ECO, patch and mend stages |
-| detailed routing | no violation | 7 router markers after each patch round and the mend, met1 spacing between a held clock net and a neighbour, which the sign-off command's router check does not report | patch and mend stages |
-| sign-off setup, slow, extracted | at least 0 | -0.489 ns clk_core (94 of 27,987 endpoints, TNS -12.88 ns, 25 of them clock-gate enables at down to -0.163 ns), +1.790 ns clk_axi, func; shift passes (+3.137 ns) | sign-off `slack` |
-| sign-off setup, typical and fast | at least 0 | pass: +2.565 and +3.719 ns | sign-off `slack` |
-| sign-off hold, extracted | at least 0 | pass in both modes: +0.328, +0.171 and +0.084 ns at ss, tt and ff | sign-off `slack` |
-| slew and capacitance | 1 ns, Liberty limits | 2 SRAM input pins over 1 ns at ss (worst 1.095 ns at `u_data_w1_even.u_macro/din0[28]`); capacitance passes | sign-off `electrical` |
+| setup on the global routes, slow | at least 0 | -0.974 ns clk_core, +0.401 ns clk_axi, after two repair rounds | global-route stage |
+| global-route overflow | none | 65 gcell edges at 26.75% on the first route; the incremental rounds print no table | global-route stage |
+| setup after the ECO, patch and mend stages, own extraction | at least 0 | -0.575 ns after the ECO, -0.579 ns after the second patch round, -0.532 ns after the mend | ECO, patch and mend stages |
+| detailed routing | no violation | 10 router markers after each patch round and the mend, met1 spacing between a held clock net and a neighbour, which the sign-off command's router check does not report | patch and mend stages |
+| sign-off setup, slow, extracted | at least 0 | -0.533 ns clk_core (71 of 27,988 endpoints, TNS -8.60 ns, 32 of them clock-gate enables at down to -0.174 ns), +0.669 ns clk_axi, func; shift passes (+3.176 ns) | sign-off `slack` |
+| sign-off setup, typical and fast | at least 0 | pass: +2.680 and +3.822 ns | sign-off `slack` |
+| sign-off hold, extracted | at least 0 | pass in both modes: +0.309, +0.166 and +0.084 ns at ss, tt and ff | sign-off `slack` |
+| slew and capacitance | 1 ns, Liberty limits | 2 SRAM input pins over 1 ns at ss (worst 1.072 ns at `u_data_w1_even.u_macro/din0[30]`); capacitance passes | sign-off `electrical` |
 | clock slew at the typical corner | 150 ps | pass | sign-off `clocks` |
 | port skew | 0.5 ns clk_core, 0.6 ns clk_axi | pass | sign-off `clocks` |
-| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.328 ns at ss and 0.140 ns at ff, clk_axi 0.212 and 0.081 ns, in both modes | `check_clock_skew` |
-| clock-tree slew, extracted | at most 0.5 ns | 13 clk_core pins over at ss in both modes (worst 0.513 ns at `clkbuf_leaf_75_net82/A`); clk_axi passes (0.431 ns); ff passes | `check_clock_slew` |
-| trunks on met3 and met4, double rule | every trunk | 4,018 of the 4,024 trunk nets fail, 3,481 of them with no met3 or met4 wire, 113 segments narrower than the rule; every trunk has the rule | `check_trunks` |
-| antennas after routing | none | 6 nets (worst ratio 5,852.77 against 400 on met2 at `_980_/A`) | sign-off `antenna` |
+| clock skew in a domain, extracted | at most 0.6 ns | pass: clk_core 0.356 ns at ss and 0.143 ns at ff, clk_axi 0.222 and 0.084 ns, in both modes | `check_clock_skew` |
+| clock-tree slew, extracted | at most 0.5 ns | 13 clk_core pins over at ss in both modes (worst 0.518 ns at `clkbuf_leaf_73_net82/A`); clk_axi and ff pass | `check_clock_slew` |
+| trunks on met3 and met4, double rule | every trunk | 4,004 of the 4,014 trunk nets fail, 3,465 of them with no met3 or met4 wire, 108 segments narrower than the rule; every trunk has the rule | `check_trunks` |
+| antennas after routing | none | 4 nets (worst ratio 14,879.33 against 3,312.80 on met4 at `u_data_w1_even.u_macro/din0[26]`) | sign-off `antenna` |
 | router check, open nets | no marker, none | pass: no marker, no open net, every net's parasitics whole | sign-off `routing`, `parasitics` |
 | DRC | no marker | pass, 0 markers; the command does not check density | sign-off `drc` |
 | LVS | clean | pass, SRAMs as black boxes | sign-off `lvs` |
 | grid current density | within the derated limits | met1 to met5 and the lower vias pass (met4 71%); via4 up to 201% on 16 VDD and 14 VSS segments near (2027, 300) um | `check_current_density` |
 | IR drop | 2% | pass | sign-off `ir` |
-| power | | 158.03 mW, workload at the typical corner | sign-off `power` |
+| power | | 157.97 mW, workload at the typical corner | sign-off `power` |
 | RTL against the netlist | every register paired | every register paired | sign-off `rtl` |
 | scan shift, X check | every chain shifts, no unknown control output | 8 of 8 chains; 11 control outputs known | `scan_shift.py`, `xcheck.py` on the final netlist |
 | scan | 8 chains, none across domains, balanced | 4 chains of 2,780 or 2,781 on clk_core, 4 of 511 or 512 on clk_axi | placement |
@@ -169,9 +164,11 @@ Closed:
 - Hold at sign-off, in both modes at every corner.
 - Routing of the mended RTL: the sign-off command's router check finds no
   marker and no open net, DRC no marker (density not checked), and LVS is
-  clean with the SRAMs as black boxes (run `route_twenty_first_pass`).
-- Clock skew within each domain at sign-off: clk_core 0.328 ns and clk_axi
-  0.212 ns at ss (run `route_twenty_first_pass`).
+  clean with the SRAMs as black boxes (run `route_twenty_second_pass`).
+- Clock skew within each domain at sign-off: clk_core 0.356 ns and clk_axi
+  0.222 ns at ss (run `route_twenty_second_pass`).
+- SRAM output capacitance at sign-off, in both modes, after the mend
+  round's buffers (run `route_twenty_second_pass`).
 - Fences at placement: every checker cell, tie cells included, lies in its
   fence (`check_floorplan` in CI, from commit 4187c31).
 - Scan: eight chains stitched by location, balanced within each domain, none
@@ -180,49 +177,51 @@ Closed:
   with a bad input that it rejects.
 
 Open:
-- Not signed off. The sign-off run of `route_twenty_first_pass` ended
-  `SIGNOFF OPEN` with 26 checks passed; antenna, electrical and slack are
-  open, each on its row in signoff/pending with its figure. Of the own
-  checks, scan shift, the X check, the SDC check and the clock skew check
-  pass; the others fail (below).
-- Setup: -0.489 ns on clk_core at the slow corner on extracted parasitics
-  (69 register endpoints, worst from
-  `u_core_main/u_lookup.d_tag_syndrome[0][3]` into
-  `u_core_main/core_req_ready`, and 25 clock-gate enables, worst
-  -0.163 ns); placement already missed
-  by 0.545 ns with ideal clocks. The ECO stage's repair reached +0.055 ns
-  on its estimate and -0.488 ns on its new routes.
-- Slew: 2 SRAM data inputs over 1 ns at the slow corner (1.095 ns and 1 ns),
-  after the patch rounds' buffers.
-- Antennas: 6 nets after the second patch round (160 on the ECO's routes,
-  15 after the first round). Each round mends the nets of the routes before
-  it and routes only its touched nets again, which breaks a few others.
-- Router markers: 7 met1 spacing markers between held clock nets and their
+- Not signed off. The sign-off run of `route_twenty_second_pass` ended
+  `SIGNOFF OPEN` with 26 checks passed; antenna, electrical (slew) and
+  slack are open, each on its row in signoff/pending with its figure. Of
+  the own checks, scan shift, the X check, the SDC check and the clock skew
+  check pass; the others fail (below).
+- Setup: -0.533 ns on clk_core at the slow corner on extracted parasitics
+  (39 register endpoints, worst from the port `core_req_op[0]` into
+  `u_core_main/rq_reissue`, and 32 clock-gate enables of
+  `u_core_check/u_miss_buffer`, worst -0.174 ns); placement already missed
+  by 0.545 ns with ideal clocks.
+- Slew: 2 SRAM data inputs over 1 ns at the slow corner (1.072 ns and
+  1.064 ns), after the patch rounds' buffers.
+- Antennas: 4 nets after the rounds (171 on the ECO's routes, 18 after the
+  first patch round). Each round mends the nets of the routes before it and
+  routes only its touched nets again, which breaks a few others.
+- Capacitance lists: `report_check_types -max_capacitance -violators` and
+  `sta::max_capacitance_violation_count` left out `dout0[23]` over its limit
+  by 0.46 fF on the second patch round's routes, while the report without
+  `-violators` marked it VIOLATED. The patch rounds still choose their
+  capacitance buffers from that list and every stage logs that count; only
+  the mend round reads each SRAM output itself. Why the list leaves it out
+  was not traced.
+- Router markers: 10 met1 spacing markers between held clock nets and their
   neighbours, under the trunks' double spacing; the sign-off command's
   router check and DRC do not report them.
 - Clock trees: 13 clk_core pins over the 0.5 ns slew limit at ss (worst
-  0.513 ns). The patch stage's own extraction gives 0.513 ns on
-  `clknet_4_15__leaf_net82`, whose clkbuf_16 driver it cannot make
-  stronger; that the 13 pins are that net's loads was not checked.
+  0.518 ns).
 - Trunks: the detailed router does not hold the clock nets to met3 and met4
-  (4,018 of 4,024 trunk nets fail `check_trunks`); most of them are short
+  (4,004 of 4,014 trunk nets fail `check_trunks`); most of them are short
   nets between a delay cell or gate copy and the cell beside it.
 - Grid current density: via4 carries up to 201% of its derated limit near
   (2027, 300) um.
-- Fences on the final database: 103 antenna diodes in core_checker and 284
-  in axi_checker are on nets that reach no checker cell, 9 of them on nets
-  of main-copy cells (`check_floorplan` on the final database, listed).
-- The placement and tree stages of commit 4187c31, which make the skew and
-  fence mends themselves, have run through global routing only, with setup
-  at -0.974 ns there (-0.905 ns in run `route_eighteenth_pass`).
-- Global-route overflow: 55 edges on the first route of the global-route
+- Fences on the final database: 126 cells in core_checker and 280 in
+  axi_checker are not checker cells (`check_floorplan` on the final
+  database, listed); in run `route_twenty_first_pass` such cells were all
+  antenna diodes on nets that reach no checker cell; this run's were not
+  traced.
+- Global-route overflow: 65 edges on the first route of the global-route
   stage (design-review finding 9); the ECO stage's global routing prints no
   congestion table.
 - Icarus cannot elaborate the RTL, so the four-state check runs on the
   netlist only.
 - The cell count is 40% above the planned 36,000 at the smallest miss-buffer
   depth, because of the lockstep duplication.
-- CI takes 26 minutes, over the 20-minute aim; most of it is global
+- CI takes 29 minutes on 7 cores, over the 20-minute aim; most of it is global
   placement.
 - The router of this OpenROAD keeps its design between two runs in one
   session, so each patch round and each routing attempt runs in a session
